@@ -1282,7 +1282,9 @@ each test case. The self-checking testbench ``cgra_tb`` drives the top only thro
    * - ``+test=bank``
      - bank conflicts, a store and a load on one address, load-use at four steps
    * - ``+test=agc``
-     - AGC words from all tiles, a full FIFO and its drop flag
+     - AGC words from all tiles, a full FIFO and its drop flag, and about 3,000 cycles of contending tiles in which
+       every word at ``dfe_agc_*`` is checked against the round-robin order and the drops of the interface
+       document's arbitration table
    * - ``+test=lifecycle``
      - context and bank writes from 8 cycles before to 8 after a slot start, slot marks at all eight timer phases,
        restart after a halt with leftover samples, ``STOP`` from any step and from a sample wait

@@ -675,6 +675,112 @@ module cgra_tb;
     end
   end
 
+  // agc arbitration reference
+  // Each tile word is scheduled for the cycle in which it would reach dfe_agc with no other word waiting, as
+  // measured per tile before the run. The merge adds the same delay for every tile, so the model leaves it out.
+  localparam int AGC_FIFO_WORDS = 2;
+
+  typedef struct {
+    longint due;
+    logic [2:0] tile;
+    logic [15:0] data;
+  } agc_word_t;
+
+  bit agc_calibrating = 1'b0;
+  bit agc_order_on = 1'b0;
+  longint agc_sent [8];
+  int agc_latency [8];
+  agc_word_t agc_seen [$];
+  agc_word_t agc_scheduled [8][$];
+  logic [15:0] agc_fifo [8][$];
+  logic [2:0] agc_last = 3'd7;
+  bit agc_granted = 1'b0;
+  logic [7:0] agc_dropped = '0;
+  int agc_order_words = 0;
+  int agc_order_contended = 0;
+  int agc_order_drops = 0;
+  int agc_order_errors = 0;
+
+  function automatic string agc_text(input bit valid, input logic [2:0] tile, input logic [15:0] data);
+    return valid ? $sformatf("tile %0d word 0x%04x", tile, data) : "no word";
+  endfunction
+
+  function automatic string tile_list(input logic [7:0] tiles);
+    string text;
+    text = "";
+    for (int t = 0; t < 8; t++)
+      if (tiles[t])
+        text = {text, text == "" ? "" : " ", $sformatf("%0d", t)};
+    return text == "" ? "none" : text;
+  endfunction
+
+  always @(posedge clk) begin
+    if (agc_calibrating) begin
+      if (dfe_in_valid)
+        agc_sent[dfe_in_tag] = cycle;
+      if (dfe_agc_valid)
+        agc_seen.push_back('{cycle, dfe_agc_tag, dfe_agc_data});
+    end
+
+    if (agc_order_on) begin
+      bit found;
+      logic [2:0] tile;
+      logic [7:0] waiting;
+      logic [15:0] data;
+
+      // each sample makes its tile send Q, then I in the next step
+      if (dfe_in_valid) begin
+        agc_scheduled[dfe_in_tag].push_back('{cycle + agc_latency[dfe_in_tag], dfe_in_tag, dfe_in_data[15:0]});
+        agc_scheduled[dfe_in_tag].push_back('{cycle + agc_latency[dfe_in_tag] + 1, dfe_in_tag, dfe_in_data[31:16]});
+      end
+
+      // arrivals, then the previous grant leaves
+      // A word that meets a full FIFO is dropped even when the grant of that same edge frees an entry.
+      for (int t = 0; t < 8; t++)
+        if (agc_scheduled[t].size() > 0 && agc_scheduled[t][0].due == cycle) begin
+          if (agc_fifo[t].size() >= AGC_FIFO_WORDS) begin
+            agc_dropped[t] = 1'b1;
+            agc_order_drops++;
+          end else begin
+            agc_fifo[t].push_back(agc_scheduled[t][0].data);
+          end
+          void'(agc_scheduled[t].pop_front());
+        end
+      if (agc_granted)
+        void'(agc_fifo[agc_last].pop_front());
+
+      // round robin from the tile after the last grant
+      found = 1'b0;
+      tile = agc_last;
+      waiting = '0;
+      for (int step = 1; step <= 8; step++)
+        if (agc_fifo[3'(agc_last + step)].size() > 0) begin
+          waiting[3'(agc_last + step)] = 1'b1;
+          if (!found) begin
+            found = 1'b1;
+            tile = 3'(agc_last + step);
+          end
+        end
+      data = found ? agc_fifo[tile][0] : '0;
+
+      if (dfe_agc_valid !== found || (found && (dfe_agc_tag !== tile || dfe_agc_data !== data))) begin
+        agc_order_errors++;
+        if (agc_order_errors <= 10)
+          fail($sformatf("AGC order in cycle %0d: dfe_agc shows %s, expected %s (last grant tile %0d, %s %s)",
+                         cycle, agc_text(dfe_agc_valid, dfe_agc_tag, dfe_agc_data), agc_text(found, tile, data),
+                         agc_last, "waiting tiles", tile_list(waiting)));
+      end
+
+      if (found) begin
+        agc_order_words++;
+        if ($countones(waiting) > 1)
+          agc_order_contended++;
+        agc_last = tile;
+      end
+      agc_granted = found;
+    end
+  end
+
   // egress handshake and reset behaviour
   int core_reset_edges = 0;
   int since_core_reset = 100;
@@ -1849,6 +1955,131 @@ module cgra_tb;
   endtask
 
 
+  // agc arbitration order
+  localparam int AGC_ORDER_CYCLES = 3000;
+
+  function automatic logic [255:0] agc_step(input int code);
+    logic [255:0] word;
+    word = '0;
+    word[39] = 1'b1;
+    word[43:40] = 4'(code);
+    return word;
+  endfunction
+
+  // an endless loop of eight steps: pop, AGC word of Q, AGC word of I, branch back with two delay slots
+  task automatic load_agc_echo(input logic [7:0] mask);
+    reg_write(REG_MASK, mask);
+    for (int s = 0; s < 64; s++)
+      case (s)
+        0: write_step(s, step_word(0, 0, 0, 1'b1));
+        1: write_step(s, agc_step(15));
+        2: write_step(s, agc_step(14));
+        5: write_step(s, step_word(SEQ_BRANCH, 0));
+        default: write_step(s, '0);
+      endcase
+  endtask
+
+  task automatic run_agc_order();
+    bit [31:0] flags;
+    longint free_at [8];
+    longint stop_at;
+    int burst_left;
+    int sample_index;
+    int offset;
+    int tag;
+    int shortest;
+    int longest;
+    logic [7:0] active;
+
+    fresh_core();
+    load_agc_echo(8'hFF);
+    reg_write(REG_ARM, 32'hFF);
+    restart_timer(65536);
+    wait_state(16'hAAAA, 16'hFFFF, "AGC order start");
+
+    // latency of each tile alone, tag 0 first so that every tile takes its slot mark
+    for (int t = 0; t < 8; t++) begin
+      agc_seen.delete();
+      agc_calibrating = 1'b1;
+      send_sample({16'hC000 | 16'(t), 16'hD000 | 16'(t)}, 3'(t));
+      idle_cycles(80);
+      agc_calibrating = 1'b0;
+      if (agc_seen.size() != 2 || agc_seen[0].tile != 3'(t) || agc_seen[1].tile != 3'(t) ||
+          agc_seen[0].data !== (16'hD000 | 16'(t)) || agc_seen[1].data !== (16'hC000 | 16'(t)) ||
+          agc_seen[1].due != agc_seen[0].due + 1) begin
+        fail($sformatf("AGC order: a sample for tile %0d alone gave %0d AGC words, %s", t, agc_seen.size(),
+                       "expected its Q and its I in consecutive cycles"));
+        return;
+      end
+      agc_latency[t] = int'(agc_seen[0].due - agc_sent[t]);
+    end
+
+    // random bursts over random sets of tiles, each tile at most one sample per eight cycles
+    for (int t = 0; t < 8; t++) begin
+      agc_scheduled[t].delete();
+      agc_fifo[t].delete();
+      free_at[t] = 0;
+    end
+    agc_last = agc_seen[1].tile;
+    agc_granted = 1'b0;
+    agc_dropped = '0;
+    agc_order_on = 1'b1;
+    sample_index = 0;
+    burst_left = 0;
+    active = '0;
+    stop_at = cycle + AGC_ORDER_CYCLES;
+    while (cycle < stop_at) begin
+      if (burst_left == 0) begin
+        idle_cycles(random_range(0, 20));
+        burst_left = random_range(4, 48);
+        active = 8'(random_word()) | 8'(1 << random_range(0, 7));
+      end
+      burst_left--;
+      tag = -1;
+      offset = random_range(0, 7);
+      for (int k = 0; k < 8 && tag < 0; k++)
+        if (active[(offset + k) % 8] && free_at[(offset + k) % 8] <= cycle)
+          tag = (offset + k) % 8;
+      if (tag < 0) begin
+        next_cycle();
+      end else begin
+        send_sample({16'h4000 | 16'(sample_index), 16'h8000 | 16'(sample_index)}, 3'(tag));
+        free_at[tag] = cycle + random_range(7, 10);
+        sample_index++;
+      end
+    end
+    idle_cycles(120);
+    agc_order_on = 1'b0;
+
+    // every word accounted for, and the drop flags of exactly the tiles that lost words
+    for (int t = 0; t < 8; t++)
+      if (agc_scheduled[t].size() + agc_fifo[t].size() > 0)
+        fail($sformatf("AGC order: %0d words of tile %0d still expected after the stream ended",
+                       agc_scheduled[t].size() + agc_fifo[t].size(), t));
+    if (agc_order_errors > 10)
+      fail($sformatf("AGC order: %0d cycles differed in all", agc_order_errors));
+    reg_read(REG_FLAGS, flags);
+    if (flags !== {agc_dropped, 24'h0})
+      fail($sformatf("AGC order: FLAGS 0x%08x, expected 0x%08x from the words the reference dropped", flags,
+                     {agc_dropped, 24'h0}));
+
+    shortest = agc_latency[0];
+    longest = agc_latency[0];
+    for (int t = 1; t < 8; t++) begin
+      shortest = agc_latency[t] < shortest ? agc_latency[t] : shortest;
+      longest = agc_latency[t] > longest ? agc_latency[t] : longest;
+    end
+    $display("AGC order: %0d samples, latency %0d to %0d cycles, %0d words checked, %0d %s, %0d dropped",
+             sample_index, shortest, longest, agc_order_words, agc_order_contended, "granted with other tiles waiting",
+             agc_order_drops);
+    if (agc_order_contended < 200)
+      fail($sformatf("AGC order: only %0d grants with other tiles waiting", agc_order_contended));
+
+    reg_write(REG_STOP, 32'hFF);
+    wait_state(16'h0, 16'hFFFF, "AGC order stop");
+  endtask
+
+
   // runs
   bit run_go = 1'b0;
   bit run_done = 1'b0;
@@ -1863,8 +2094,13 @@ module cgra_tb;
         run_case("workload", 1'b1, ok);
         run_done = 1'b1;
       end
-      "sequencer", "bank", "agc": begin
+      "sequencer", "bank": begin
         run_case(test_name, 1'b0, ok);
+        run_done = 1'b1;
+      end
+      "agc": begin
+        run_case("agc", 1'b0, ok);
+        run_agc_order();
         run_done = 1'b1;
       end
       "random": begin
