@@ -122,12 +122,12 @@ $(BUILD)/cgra_top/sdc_shift.log: $(BUILD)/cgra_top/1_synth.v $(BUILD)/cgra_tile/
 # continuous integration: sources, flow through the tile's placement, early sign-off
 .PHONY: ci
 ci:
-	SIGNOFF_RTL_CHECKS=lock,design,bench,mutants scripts/ci.sh
+	SIGNOFF_RTL_CHECKS=lock,design,bench,coverage,mutants scripts/ci.sh
 
 # every level to GDS, then sign-off and the project's own checks
 .PHONY: signoff
 signoff:
-	$(MAKE) tile-final tile-views top-final
+	$(MAKE) tile-final tile-views tile-scan-sim top-final top-views handoff
 	status=0; \
 	signoff run signoff/cgra_tile.toml -j $(NUM_THREADS) || status=1; \
 	signoff run signoff/cgra_top.toml -j $(NUM_THREADS) || status=1; \

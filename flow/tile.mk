@@ -46,8 +46,8 @@ $(TILE_RAM_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib scripts/tile_ram_liberty.py
 	python3 scripts/tile_ram_liberty.py $< $@
 
 # stages
-# The floorplan also writes an early abstract LEF (outline and signal pins),
-# which tile-abstract later replaces.
+# The floorplan also writes an early LEF (outline and signal pins) of its own;
+# the top reads only the abstract of the placed tile.
 $(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/floorplan.hash $(TILE_DIR)/1_synth.v $(TILE_RAM_LIBS)
 	$(call run_tile_stage,flow/tile_floorplan.tcl,2_floorplan)
 

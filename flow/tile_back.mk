@@ -2,11 +2,12 @@ TILE_VIEW_DIR = $(TILE_DIR)/views
 TILE_CORNERS_ALL = slow fast typical
 TILE_VIEWS = $(TILE_VIEW_DIR)/cgra_tile.lef $(TILE_CORNERS_ALL:%=$(TILE_VIEW_DIR)/cgra_tile_%.lib)
 
-.PHONY: tile-stitch tile-cts tile-route tile-final tile-views tile-scan-sim
+.PHONY: tile-stitch tile-cts tile-route tile-eco tile-final tile-views tile-scan-sim
 
 tile-stitch: $(TILE_DIR)/6_stitch.odb
 tile-cts: $(TILE_DIR)/7_cts.odb
 tile-route: $(TILE_DIR)/8_route.odb
+tile-eco: $(TILE_DIR)/8_eco.odb
 tile-final: $(TILE_DIR)/9_final.odb
 tile-views: $(TILE_VIEWS)
 tile-scan-sim: $(TILE_DIR)/scan_sim.log
@@ -20,6 +21,9 @@ $(TILE_DIR)/cts.hash: FORCE
 
 $(TILE_DIR)/route.hash: FORCE
 	@scripts/stamp $@ "$(DONT_USE_CELLS)" $(TILE_SETUP) flow/tile_route.tcl scripts/tile_back_report.tcl $(TILE_SDC)
+
+$(TILE_DIR)/eco.hash: FORCE
+	@scripts/stamp $@ "$(DONT_USE_CELLS)" $(TILE_SETUP) flow/tile_extract.tcl flow/tile_eco.tcl scripts/tile_back_report.tcl $(TILE_SDC)
 
 $(TILE_DIR)/final.hash: FORCE
 	@scripts/stamp $@ "" $(TILE_SETUP) flow/tile_finish.tcl scripts/tile_back_stream.py scripts/tile_back_scan_check.tcl
@@ -50,7 +54,12 @@ $(TILE_DIR)/7_cts.odb: $(TILE_DIR)/6_stitch.odb $(TILE_DIR)/cts.hash
 $(TILE_DIR)/8_route.odb: $(TILE_DIR)/7_cts.odb $(TILE_DIR)/route.hash
 	$(call run_tile_stage,flow/tile_route.tcl,8_route)
 
-$(TILE_DIR)/9_final.odb: $(TILE_DIR)/8_route.odb $(TILE_DIR)/final.hash
+# The ECO reads the parasitics extracted from the routed database.
+$(TILE_DIR)/8_eco.odb: $(TILE_DIR)/8_route.odb $(TILE_DIR)/eco.hash
+	$(call run_tile_stage,flow/tile_extract.tcl,8_route_extract,EXTRACT_ODB=$(TILE_DIR)/8_route.odb EXTRACT_SPEF=$(TILE_DIR)/8_route.spef)
+	$(call run_tile_stage,flow/tile_eco.tcl,8_eco)
+
+$(TILE_DIR)/9_final.odb: $(TILE_DIR)/8_eco.odb $(TILE_DIR)/final.hash
 	$(call run_tile_stage,flow/tile_finish.tcl,9_final)
 	$(call check_chains,$@,9_final_scan)
 

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] tile_setup.tcl]
 
 set ::clock_tree_built 1
-load_checkpoint $out_dir/8_route.odb
+load_checkpoint $out_dir/8_eco.odb
 set block [ord::get_db_block]
 
 # fill

@@ -222,5 +222,6 @@ foreach members $ordered {
 
 report_design_area
 write_db $out_dir/2_floorplan.odb
-file mkdir $out_dir/abstract
-write_abstract_lef -bloat_occupied_layers $out_dir/abstract/cgra_tile.lef
+# An early outline-and-pins view for a look at the floorplan. It has no
+# supply pins, so the top reads only the placed tile's abstract.
+write_abstract_lef -bloat_occupied_layers $out_dir/2_floorplan.lef

@@ -61,18 +61,13 @@ file delete -force $out_dir/reports/8_route_drc.rpt
 detailed_route -output_drc $out_dir/reports/8_route_drc.rpt -verbose 1
 
 # checks
-# The router prints the wire length by layer (DRT-0198). A database with
-# markers is kept under its own name for the repair, because make removes
-# the target of a failed stage.
+# The router prints the wire length by layer (DRT-0198). The database is kept
+# whatever the router left, and the ECO stage (flow/tile_eco.tcl) repairs
+# markers and timing on it and fails if any marker is left.
 check_antennas -report_file $out_dir/reports/8_route_antenna.rpt
 set markers 0
 if {[file exists $out_dir/reports/8_route_drc.rpt]} {
   set markers [regexp -all -line {^violation type} [exec cat $out_dir/reports/8_route_drc.rpt]]
 }
 puts "route: $markers markers left by the router"
-if {$markers > 0} {
-  write_db $out_dir/8_route_markers.odb
-  error "route: $markers markers left by the router, see $out_dir/reports/8_route_drc.rpt"
-}
-
 write_db $out_dir/8_route.odb

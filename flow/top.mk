@@ -8,7 +8,7 @@ export TOP_DIR
 export TOP_NETLIST = $(TOP_DIR)/1_synth.v
 export TOP_SDC = constraints/cgra_top.func.sdc
 export TILE_LEF = $(TILE_ABSTRACT)/cgra_tile.lef
-export TILE_LIB = $(TILE_ABSTRACT)/cgra_tile.lib
+export TILE_LIB = $(TILE_ABSTRACT)/cgra_tile_slow.lib
 
 # floorplan
 export TOP_CHANNEL = 12
@@ -67,18 +67,22 @@ $(TOP_DIR)/place.hash: FORCE
 	@scripts/stamp $@ "$(TOP_PLACE_SETTINGS)" flow/top_place.tcl $(TOP_SDC) $(TILE_LIB)
 
 # stages
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.hash $(TOP_DIR)/1_synth.v
+# The top is floorplanned and placed on the placed tile's abstract (LEF and
+# slow timing view); from scan on it reads the routed tile's views.
+$(TILE_ABSTRACT)/cgra_tile.lef: $(TILE_ABSTRACT)/cgra_tile_slow.lib
+
+$(TOP_DIR)/2_floorplan.odb: $(TILE_LEF) $(TOP_DIR)/1_synth.v $(TOP_DIR)/floorplan.hash
 	$(OPENROAD) -exit -no_init -log $(TOP_DIR)/2_floorplan.log flow/top_floorplan.tcl
 
 # The grid stage also writes bumps.toml, the bump list for the sign-off configuration.
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/pdn.hash $(TOP_DIR)/2_floorplan.odb
 	$(OPENROAD) -exit -no_init -log $(TOP_DIR)/3_pdn.log flow/top_pdn.tcl
 
-$(TOP_DIR)/3_pdn_drop.rpt: $(TOP_DIR)/drop.hash $(TOP_DIR)/3_pdn.odb
+$(TOP_DIR)/3_pdn_drop.rpt: $(TILE_LIB) $(TOP_DIR)/3_pdn.odb $(TOP_DIR)/drop.hash
 	DROP_ODB=$(TOP_DIR)/3_pdn.odb DROP_REPORT=$@ \
 	  $(OPENROAD) -exit -no_init -log $(TOP_DIR)/3_pdn_drop.log flow/top_grid_drop.tcl
 
-$(TOP_DIR)/5_place.odb: $(TOP_DIR)/place.hash $(TOP_DIR)/3_pdn.odb
+$(TOP_DIR)/5_place.odb: $(TILE_LIB) $(TOP_DIR)/3_pdn.odb $(TOP_DIR)/place.hash
 	$(OPENROAD) -exit -no_init -log $(TOP_DIR)/5_place.log flow/top_place.tcl
 
 $(TOP_DIR)/top_place.png: $(TOP_DIR)/5_place.odb flow/top_image.tcl

@@ -13,14 +13,16 @@ TOP_BUMPS = signoff/cgra_top.bumps.toml
 
 TOP_BACK_SETUP = scripts/top_back_setup.tcl
 TOP_VIEW_DIR = $(TOP_DIR)/views
+TOP_MODELS = $(TILE_CORNERS_ALL:%=$(TOP_VIEW_DIR)/cgra_top_%.lib)
 
-.PHONY: top-scan top-cts top-route top-final top-views top-bumps top-check-bumps
+.PHONY: top-scan top-cts top-route top-eco top-final top-views top-bumps top-check-bumps
 
 top-scan: $(TOP_DIR)/6_scan.odb
 top-cts: $(TOP_DIR)/7_cts.odb
 top-route: $(TOP_DIR)/8_route.odb
+top-eco: $(TOP_DIR)/8_eco.odb
 top-final: $(TOP_DIR)/9_final.gds $(TOP_DIR)/top_final.png
-top-views: $(TOP_VIEW_DIR)/cgra_top_slow.spef
+top-views: $(TOP_VIEW_DIR)/cgra_top_slow.spef $(TOP_VIEW_DIR)/cgra_top.lef $(TOP_MODELS)
 top-bumps: $(TOP_BUMPS)
 
 # usage: $(call run_top_stage,SCRIPT,LOG)
@@ -43,6 +45,10 @@ $(TOP_DIR)/route.hash: FORCE
 	@scripts/stamp $@ "$(DONT_USE_CELLS) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS)" $(TOP_BACK_SETUP) flow/top_route.tcl scripts/top_back_report.tcl \
 	  $(TOP_SDC) $(TOP_TILE_VIEWS)
 
+$(TOP_DIR)/eco.hash: FORCE
+	@scripts/stamp $@ "$(DONT_USE_CELLS)" $(TOP_BACK_SETUP) flow/top_extract.tcl flow/top_eco.tcl scripts/top_back_report.tcl \
+	  $(TOP_SDC) $(TOP_TILE_VIEWS)
+
 $(TOP_DIR)/final.hash: FORCE
 	@scripts/stamp $@ "$(TOP_TILE_GDS)" $(TOP_BACK_SETUP) flow/top_finish.tcl scripts/top_back_stream.py \
 	  scripts/top_back_scan_check.tcl $(TOP_TILE_LEF) $(TOP_TILE_GDS)
@@ -58,7 +64,7 @@ define check_top_chains
 endef
 
 # stages
-$(TOP_DIR)/6_scan.odb: $(TOP_DIR)/5_place.odb $(TOP_DIR)/scan.hash
+$(TOP_DIR)/6_scan.odb: $(TOP_DIR)/5_place.odb $(TOP_TILE_VIEWS) $(TOP_DIR)/scan.hash
 	$(call run_top_stage,flow/top_scan.tcl,6_scan)
 	$(call check_top_chains,$@,6_scan_chains)
 
@@ -70,7 +76,15 @@ $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_scan.odb $(TOP_DIR)/cts.hash
 $(TOP_DIR)/8_route.odb: $(TOP_DIR)/7_cts.odb $(TOP_DIR)/route.hash
 	$(call run_top_stage,flow/top_route.tcl,8_route)
 
-$(TOP_DIR)/9_final.odb: $(TOP_DIR)/8_route.odb $(TOP_DIR)/final.hash
+# The ECO reads the parasitics extracted from the routed database.
+$(TOP_DIR)/8_eco.odb: $(TOP_DIR)/8_route.odb $(TOP_DIR)/eco.hash
+	mkdir -p $(TOP_DIR)/logs
+	EXTRACT_ODB=$(TOP_DIR)/8_route.odb EXTRACT_SPEF=$(TOP_DIR)/8_route.spef \
+	  $(OPENROAD) -exit -no_init -no_splash flow/top_extract.tcl > $(TOP_DIR)/logs/8_route_extract.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/8_route_extract.log; exit 1; }
+	$(call run_top_stage,flow/top_eco.tcl,8_eco)
+
+$(TOP_DIR)/9_final.odb: $(TOP_DIR)/8_eco.odb $(TOP_DIR)/final.hash
 	$(call run_top_stage,flow/top_finish.tcl,9_final)
 	$(call check_top_chains,$@,9_final_chains)
 
@@ -86,6 +100,37 @@ $(TOP_VIEW_DIR)/cgra_top_slow.spef: $(TOP_DIR)/9_final.odb $(TOP_DIR)/views.hash
 	$(call run_top_stage,flow/top_views.tcl,views)
 
 $(TOP_VIEW_DIR)/cgra_top_fast.spef $(TOP_VIEW_DIR)/cgra_top.v: $(TOP_VIEW_DIR)/cgra_top_slow.spef
+
+# Timing models are written one corner a session, from a copy of the SDC
+# without set_driving_cell, which write_timing_model would count into every arc.
+$(TOP_VIEW_DIR)/cgra_top.sdc: $(TOP_DIR)/views.hash
+	mkdir -p $(@D)
+	grep -v set_driving_cell $(TOP_SDC) > $@
+
+$(TOP_VIEW_DIR)/cgra_top_%.lib: $(TOP_VIEW_DIR)/cgra_top_slow.spef $(TOP_VIEW_DIR)/cgra_top.sdc flow/top_model.tcl
+	TOP_VIEW_CORNER=$* $(OPENROAD) -exit -no_init -no_splash flow/top_model.tcl > $(TOP_DIR)/logs/model_$*.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/model_$*.log; exit 1; }
+
+$(TOP_VIEW_DIR)/cgra_top.lef: $(TOP_VIEW_DIR)/cgra_top_slow.lib
+
+# hand-off
+# GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of each level.
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_TILE = $(TILE_DIR)/9_final.gds $(TILE_VIEWS) $(TILE_DIR)/9_final.v \
+  $(TILE_CORNERS_ALL:%=$(TILE_VIEW_DIR)/cgra_tile_%.spef) $(TILE_SDC) constraints/cgra_tile.shift.sdc
+HANDOFF_TOP = $(TOP_DIR)/9_final.gds $(TOP_VIEW_DIR)/cgra_top.lef $(TOP_MODELS) $(TOP_VIEW_DIR)/cgra_top.v \
+  $(TOP_VIEW_DIR)/cgra_top_slow.spef $(TOP_VIEW_DIR)/cgra_top_fast.spef $(TOP_SDC) constraints/cgra_top.shift.sdc
+
+.PHONY: handoff
+handoff: $(HANDOFF_TILE) $(HANDOFF_TOP)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/cgra_tile $(HANDOFF_DIR)/cgra_top
+	cp $(HANDOFF_TILE) $(HANDOFF_DIR)/cgra_tile/
+	cp $(HANDOFF_TOP) $(HANDOFF_DIR)/cgra_top/
+	mv $(HANDOFF_DIR)/cgra_tile/9_final.gds $(HANDOFF_DIR)/cgra_tile/cgra_tile.gds
+	mv $(HANDOFF_DIR)/cgra_tile/9_final.v $(HANDOFF_DIR)/cgra_tile/cgra_tile.v
+	mv $(HANDOFF_DIR)/cgra_top/9_final.gds $(HANDOFF_DIR)/cgra_top/cgra_top.gds
+	ls -l $(HANDOFF_DIR)/cgra_tile $(HANDOFF_DIR)/cgra_top
 
 # bump list
 # The sign-off configuration includes a committed copy, which must equal the

@@ -8,18 +8,18 @@ set dbu [$block getDbUnitsPerMicron]
 file mkdir $out_dir/reports
 
 # routing layers
-# Signals stay on M2 to M7, and the north and south pins are reached on M7
-# over the tiles, whose abstracts block M1 to M6. M8 and M9 carry the grid only.
-set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+# Signals stay on M2 to M7, and the north pins reach the spine on M7 over the
+# tiles, whose abstracts block M1 to M6. M8 and M9 carry the grid only. The
+# global router takes away every track of its top layer over a block, so it
+# runs up to M8 with all of M8's capacity removed, and the detailed router is
+# held to M7.
+set_routing_layers -signal M2-M8 -clock $::env(TOP_CLOCK_LAYERS)
 set_global_routing_layer_adjustment M2 0.2
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-M7 0.1
+set_global_routing_layer_adjustment M8 1.0
 
 # global route
-# Two north pins (scan_in[10] and ahb_hwdata[29]) leave about 20 edges of
-# overflow where they meet the die edge over the north tiles, which block every
-# horizontal layer there. The router is let through and the detailed router
-# settles them.
 global_route -congestion_iterations 20 -allow_congestion -verbose \
   -congestion_report_file $out_dir/reports/8_route_congestion.rpt
 estimate_parasitics -global_routing
@@ -52,6 +52,7 @@ write_stage_report 8_route_global
 repair_antennas -iterations 3 -jumper_only
 
 # detailed route
+set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 detailed_route -output_drc $out_dir/reports/8_route_drc.rpt -droute_end_iter 30 -verbose 1
 check_antennas -report_file $out_dir/reports/8_route_antenna.rpt
 
@@ -75,7 +76,6 @@ puts $summary [format "wire_length_um %.0f" [expr {$wire_length / double($dbu)}]
 close $summary
 puts [exec cat $out_dir/reports/8_route_summary.rpt]
 
+# The database is kept whatever the router left; the ECO stage
+# (flow/top_eco.tcl) repairs markers and timing and fails if a marker is left.
 write_db $out_dir/8_route.odb
-if {$markers > 0} {
-  error "route: $markers markers left by the router"
-}

@@ -33,3 +33,6 @@ top-cts-3,cts,12.2,0.0,2.1,,,,"on top-place-4 with the same stand-in views; mean
 tile-place-6,place,38.3,0.0,,,,,"2.16 um between stacked banks; 24,112 cells, 45.6% utilization, no SLVT"
 tile-cts-6,cts,18.1,0.0,12.3,,,,"on tile-place-6; skew 55.0 ps slow, 31.5 ps fast; mean latency 258.3 ps slow, 153.3 ps fast; clock-pin slew 63.4 ps (slow); 27,274 cells, 0.1% SLVT, 47.7% utilization"
 tile-route-4,route,5.1,0.0,11.0,0,,,"global route on tile-cts-6 after repair, no overflow; skew 58.5 ps slow, 33.6 ps fast; 27,342 cells, 0.3% SLVT, 47.8% utilization; detailed routing found every pin (no DRT-0255) and was in its first pass at the stop"
+top-place-5,place,16.0,0.0,,,,,"on the placed tile's abstract (LEF and slow view of the same tile-place-6 placement); drop 1.23% VDD, 1.40% VSS at 41.2 mW a tile; 35,285 cells, 0.2% SLVT"
+top-route-gr2,route,,,,906,,,"global route trial on top-place-5 with M7 as the top layer: the router took every M7 track over the tiles, north nets ran sideways over them"
+top-route-gr3,route,,,,0,,,"same with the router's top layer at M8 and M8's capacity removed: no overflow, no M8 guide, M7 usage 23,585"

@@ -78,3 +78,32 @@ stage was tried on the tree stage's database in place of a routed one: fill
 covered all 12,955.4 um2 of spine rows and the GDS was streamed with the tile
 left empty. Antenna repair, DRC, wire length and the typical corner were not
 reached.
+
+Global route on the placed-tile abstract (top-route-gr2)
+--------------------------------------------------------
+
+On the current floorplan (die 468.720 x 289.440 um, placement of the tile's
+own abstract, 35,285 cells) the same adjustments left 906 edges of overflow,
+every one of them within 30 um of the north edge between x = 200 and 340 um.
+The north pins' guides went down M7 for only a few micrometres and then ran
+sideways over the north tiles on M4 to M6 to reach the middle channel::
+
+   M7                   473277          3310            0.70%             0 /  1 / 47
+   Total               4426294        727591           16.44%             5 /  6 / 906
+
+M7 had only 546,427 tracks of resource against 2,882,308 with the tiles
+removed, so the global router took every M7 track over the tiles although
+the tile abstract blocks M1 to M6 only. Removing the halos or the M7 straps
+did not change that. With M9 as the top layer M7 came back to 1,438,598, so
+the router blocks its own top layer over a block. The stage now runs the
+global router up to M8 with all of M8's capacity removed and holds the
+detailed router to M7 (top-route-gr3, 4 threads, on top-place-5):
+
+   ======================  ============  ============  ==========  =========
+   Run                     M7 resource   M7 in use     overflow    M8 guides
+   ======================  ============  ============  ==========  =========
+   top-route-gr2 (M2-M7)   473,277       3,310         906         none
+   top-route-gr3 (M2-M8)   1,438,598     23,585        0           0
+   ======================  ============  ============  ==========  =========
+
+Both trials ran on the placed database, before the clock tree.

@@ -1,0 +1,93 @@
+# ECO on the routed tile.
+# Reads the routed database with the parasitics extracted from it, repairs
+# setup and hold where either fails at a corner, destroys the wires of every
+# net whose pins were added, removed, moved or resized, and routes again.
+# Markers left by the router of the route stage are repaired by the same
+# detailed route. The stage fails if any marker is left.
+source [file join [file dirname [info script]] tile_setup.tcl]
+source scripts/tile_back_report.tcl
+
+set ::clock_tree_built 1
+load_checkpoint $out_dir/8_route.odb
+set block [ord::get_db_block]
+unset_case_analysis [get_ports scan_en]
+set_dont_use $dont_use_cells
+file mkdir $out_dir/reports
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/8_route.spef
+}
+
+# figures before the ECO
+write_stage_report 8_route_extracted
+set markers 0
+if {[file exists $out_dir/reports/8_route_drc.rpt]} {
+  set markers [regexp -all -line {^violation type} [exec cat $out_dir/reports/8_route_drc.rpt]]
+}
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts [format "eco: routed tile, setup %.1f ps, hold %.1f ps, %d markers" \
+  [expr {1e12 * $setup}] [expr {1e12 * $hold}] $markers]
+
+# pins of every signal net, by instance, pin, master and place
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set edited 0
+if {$setup < 0 || $hold < 0} {
+  set before [net_signatures $block]
+  global_route -start_incremental
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin 2 -repair_tns 100 -max_utilization 62
+  }
+  set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use $slvt_cells
+  repair_timing -hold -hold_margin 5 -max_utilization 62
+  unset_dont_use $slvt_cells
+  set_dont_use $dont_use_cells
+  detailed_placement
+  check_placement -verbose
+  set after [net_signatures $block]
+  set destroyed 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+  }
+  global_route -end_incremental
+  puts "eco: wires of $destroyed nets destroyed for rerouting"
+  set edited 1
+}
+
+if {$edited || $markers > 0} {
+  file delete -force $out_dir/reports/8_eco_drc.rpt
+  detailed_route -output_drc $out_dir/reports/8_eco_drc.rpt -verbose 1
+  set markers 0
+  if {[file exists $out_dir/reports/8_eco_drc.rpt]} {
+    set markers [regexp -all -line {^violation type} [exec cat $out_dir/reports/8_eco_drc.rpt]]
+  }
+  check_antennas -report_file $out_dir/reports/8_eco_antenna.rpt
+}
+puts "eco: $markers markers left"
+if {$markers > 0} {
+  write_db $out_dir/8_eco_markers.odb
+  error "eco: $markers markers left by the router, see $out_dir/reports/8_eco_drc.rpt"
+}
+write_db $out_dir/8_eco.odb
