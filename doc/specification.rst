@@ -1048,7 +1048,8 @@ south pins on M7 over the tiles. M8 and M9 carry power only.
      - ``egr_*``, at the east end of the spine
      - 37
    * - north
-     - ``hclk``, ``hresetn``, ``ahb_*``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``hclk``, ``hresetn``, ``ahb_*`` and ``scan_en`` in the middle, ``scan_in`` west of them and ``scan_out`` east,
+       evenly spread over the edge
      - 189
    * - south
      - ``clk``, ``rst_n``, in the middle channel
@@ -1163,7 +1164,8 @@ Power grid and IR drop
 Bumps sit on a 50 um pitch over the whole top, VDD and VSS alternating in a checkerboard. Each rail has one bump
 per 5,000 um2, about 28 on the estimated die. Each bump lands on a pad on M9 and feeds the M9 straps below it.
 M8 and M9 carry power only and have wide, dense straps. M7 straps bring the current down onto the tiles' M6
-straps. The tile grid has M1 rails and M5 and M6 straps, and its supply pins are its M6 straps. The sign-off IR
+straps. The tile grid has M1 rails with M2 rails over them and M5 and M6 straps, and its supply pins are its M6
+straps. The sign-off IR
 sources are points on the M9 straps within each bump's pad footprint. Strap widths and pitches are set from a drop run
 on the floorplanned grid before placement, and the figures of that run are entered here.
 

@@ -9,14 +9,19 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # standard cell grid
-# The M6 straps are the supply pins of the tile, reached from M7 above.
+# The M6 straps are the supply pins of the tile, reached from M7 above. M2
+# rails over the M1 rails halve the rail resistance and give the rail vias an
+# M2 end cap, without which they sit too close to the cells' own V1 cuts
+# (V1.S.3, 38 markers in 36 windows of tile-final-2).
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
   -pitch $strap_m5_pitch -offset $strap_m5_offset
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing $strap_m6_spacing \
   -pitch $strap_m6_pitch -offset $strap_m6_offset
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # sram grid

@@ -136,13 +136,21 @@ foreach {side patterns} {
 }
 
 # north edge, on M7 over the north row
-set north [port_names {hclk hresetn ahb_* scan_en scan_in* scan_out*}]
-set slots [nearest [m7_slots 2 [expr {$die_width - 2}]] [expr {$die_width / 2.0}] [llength $north]]
-if {[llength $slots] < [llength $north]} {
-    error "top floorplan: [llength $slots] M7 slots for [llength $north] north pins"
+# The pins are spread evenly over the whole edge, the host interface in the
+# middle. Packed at the centre, about 150 nets had to leave the edge on M7
+# over a 70 um stretch of the north tiles, where the global router leaves a
+# third of the M7 tracks, and it overflowed there (top-route-2).
+set north [concat [port_names {scan_in*}] [port_names {hclk hresetn ahb_* scan_en}] [port_names {scan_out*}]]
+set all_slots [m7_slots 2 [expr {$die_width - 2}]]
+if {[llength $all_slots] < [llength $north]} {
+    error "top floorplan: [llength $all_slots] M7 slots for [llength $north] north pins"
 }
-foreach port $north x $slots {
+set stride [expr {double([llength $all_slots]) / [llength $north]}]
+set index 0
+foreach port $north {
+    set x [lindex $all_slots [expr {int(($index + 0.5) * $stride)}]]
     place_pin -pin_name $port -layer M7 -location [list $x $die_height] -pin_size {0.032 0.6} -force_to_die_boundary
+    incr index
 }
 
 # south edge, clock and reset in the middle channel

@@ -22,6 +22,8 @@ set_global_routing_layer_adjustment M8 1.0
 # global route
 global_route -congestion_iterations 20 -allow_congestion -verbose \
   -congestion_report_file $out_dir/reports/8_route_congestion.rpt
+# The repairs below reroute incrementally and must accept the same overflow.
+grt::set_allow_congestion 1
 estimate_parasitics -global_routing
 foreach corner $corners {
   puts "route: global route, $corner setup [picoseconds [sta::worst_slack_scene [sta::find_scene $corner] max]] ps,\

@@ -36,3 +36,7 @@ tile-route-4,route,5.1,0.0,11.0,0,,,"global route on tile-cts-6 after repair, no
 top-place-5,place,16.0,0.0,,,,,"on the placed tile's abstract (LEF and slow view of the same tile-place-6 placement); drop 1.23% VDD, 1.40% VSS at 41.2 mW a tile; 35,285 cells, 0.2% SLVT"
 top-route-gr2,route,,,,906,,,"global route trial on top-place-5 with M7 as the top layer: the router took every M7 track over the tiles, north nets ran sideways over them"
 top-route-gr3,route,,,,0,,,"same with the router's top layer at M8 and M8's capacity removed: no overflow, no M8 guide, M7 usage 23,585"
+tile-route-5,route,9.9,0.0,10.8,0,0,,"first full route on the 2.16 um gap, 24.5 min of detailed routing, no marker; figures from extraction in the ECO stage, which changed nothing"
+tile-final-2,final,9.9,0.0,10.8,0,38,,"whole sign-off run: ir 0.891% VDD (limit 0.4%) at the SRAM clock buffers at the row ends beside banks 0 and 1; 38 V1.S.3 markers in 36 of 143 windows at the M1-to-M5 rail vias; every other judged check passed"
+top-route-2,route,-39.3,,-38.7,306,,,"on tile-final-2 views with the north pins packed at the middle: 306 edges of overflow on the north scan nets after the tree; stopped in repair_design (GRT-0232)"
+top-route-gr4,route,,,,249,,,"trial on the scan stage's database with the north pins spread over the edge: no overflow at the north edge, 249 edges in the spine at x = 240 to 260 um"

@@ -82,3 +82,32 @@ Not checked
 
 The flow's routed database was not written (see the tile routing record), so
 neither stage has run on it, and no sign-off run was made.
+
+First sign-off of the routed tile (tile-final-2)
+------------------------------------------------
+
+``signoff run signoff/cgra_tile.toml`` ran whole on the database of run tile-route-5. Every check judged the design
+as passing except two, and the rest failed only on pending rows that no longer had anything under them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+   * - ir
+     - 0.891% (VDD), 0.830% (VSS), 6.24 mV at ``clkbuf_ram_u_banks_g_bank0.u_memory_u_macro`` (11.04, 56.43 um)
+     - 0.4%
+   * - drc
+     - 38 V1.S.3 markers in 36 of 143 windows
+     - none
+
+Of the 73,293 cells on VDD, 33 dropped more than 2.8 mV and the 99th percentile was 1.38 mV. Sixteen of the 33 lie
+at the left end of the rows beside bank 0 and twelve beside bank 1. The rows start at 10.746 um and the first M5
+strap pair is at 14.58 um, so the SRAM clock buffers at the end of the row draw over 3.5 um of M1 rail alone.
+
+Every V1.S.3 marker lies at an M5 strap, between the three-cut V1 array that joins the M1 rail to the strap stack and
+a cell's own V1 cut or a router's V1 cut (9 nm apart in x and 27 nm in y, against 30 nm for cuts without an M2 end
+cap). The grid now has M2 rails on the M1 rails, as the platform's own grid does, joined M1 to M2 and M2 to M5. The M2
+rail gives the rail vias an end cap, so their corner spacing becomes 27 nm, and it halves the rail resistance. The
+pin slots and the M5 and M6 straps are unchanged.

@@ -117,3 +117,19 @@ tracks, so they fell between tracks. The gap is now 2.16 um, a whole number of t
 corner and +11.0 ps of hold at the fast one (run tile-route-4). Detailed routing found an access to every pin and was
 still in its first pass, at 80% with 6,738 violations, when the figures of this record were taken. It has not been
 run to the end.
+
+First complete route (tile-route-5)
+-----------------------------------
+
+On the 2.16 um gap the whole route stage ran to the end (8 threads). Global routing and its two repair rounds gave the
+same figures as run tile-route-4, and detailed routing needed 24.5 minutes of wall time for all its passes::
+
+   [INFO DRT-0199]   Number of violations = 10989.
+   ...
+   [INFO DRT-0195] Start 7th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   route: 0 markers left by the router
+
+The wire length is 219,896 um. The ECO stage extracted the routed database and found setup at +9.9 ps (slow) and hold
+at +10.8 ps (fast), so it changed nothing. Finish, the three views and the scan shift simulation followed (run
+tile-final-2).

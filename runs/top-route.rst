@@ -107,3 +107,46 @@ detailed router to M7 (top-route-gr3, 4 threads, on top-place-5):
    ======================  ============  ============  ==========  =========
 
 Both trials ran on the placed database, before the clock tree.
+
+North pins (top-route-2 and trials)
+-----------------------------------
+
+``make top-route`` on the clock tree of the routed tile's views (run top-route-2, 8 threads) overflowed 306 edges
+after the tree, 303 of them on M6 within 40 um of the north edge between x = 220 and 300 um, on the nets of the scan
+ports. Setup was -39.3 ps and hold -38.7 ps before repair, and the stage stopped inside ``repair_design``::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The router's congestion map showed two thirds of every M7 column over the tiles taken before any net was routed (the
+spine's columns start at one ninth), so over a tile each 0.57 um column keeps three M7 tracks. The scan stage had
+added 72 nets to the 80 host-interface nets that left the edge within 70 um of the middle, and they no longer fitted
+on M7 and ran sideways along the free strip at the tile's outer edge. Trials on the scan stage's database (4 threads,
+global route only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - North pins
+     - Edge strip over the tiles
+     - Overflow
+     - Where
+   * - packed at the middle
+     - free
+     - 306 (after the tree)
+     - north edge, x = 220 to 300 um
+   * - packed at the middle
+     - blocked on M1 to M6
+     - 1,755
+     - north edge, on M6
+   * - spread over the edge
+     - blocked on M1 to M6
+     - 1,794
+     - north edge and the middle of the spine
+   * - spread over the edge
+     - free
+     - 249
+     - spine, x = 240 to 260 um, none at the north edge
+
+The floorplan now spreads the north pins evenly over the whole edge with the host interface in the middle and the
+scan ports on either side. The 249 edges that are left lie where the configuration buses leave the middle of the
+spine. The repairs at global route accept the same overflow, and detailed routing settles it.
