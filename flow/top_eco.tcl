@@ -23,8 +23,11 @@ if {[file exists $out_dir/reports/8_route_drc.rpt]} {
 }
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
 puts [format "eco: routed top, setup %.1f ps, hold %.1f ps, %d markers" \
   [expr {1e12 * $setup}] [expr {1e12 * $hold}] $markers]
+puts "eco: $slews slew and $loads capacitance violations"
 
 # pins of every signal net, by instance, pin, master and place
 proc net_signatures {block} {
@@ -44,8 +47,24 @@ proc net_signatures {block} {
   return $signatures
 }
 
+# drivers of the pins over their slew limit
+proc slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+        lappend drivers [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
 set edited 0
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < 0 || $slews > 0 || $loads > 0} {
   set before [net_signatures $block]
   set_routing_layers -signal M2-M8 -clock $::env(TOP_CLOCK_LAYERS)
   set_global_routing_layer_adjustment M2 0.2
@@ -53,6 +72,26 @@ if {$setup < 0 || $hold < 0} {
   set_global_routing_layer_adjustment M4-M7 0.1
   set_global_routing_layer_adjustment M8 1.0
   global_route -start_incremental
+  if {$slews > 0 || $loads > 0} {
+    repair_design -slew_margin 5 -cap_margin 5
+    # repair_design leaves a slew a few ps over its limit where the driver is
+    # small, so such a driver is taken one drive strength up
+    foreach name [slew_drivers] {
+      set cell [get_cells $name]
+      set master [get_property [get_lib_cells -of_objects $cell] name]
+      if {[regexp {^(.*x)(\d+)(f?_ASAP7_75t_\w+)$} $master -> head size tail]} {
+        foreach bigger [list [expr {$size + 1}] [expr {$size * 2}]] {
+          set candidate [get_lib_cells -quiet */$head$bigger$tail]
+          if {[llength $candidate]} {
+            set candidate [lindex $candidate 0]
+            replace_cell $cell $candidate
+            puts "eco: $name from $master to [get_property $candidate name]"
+            break
+          }
+        }
+      }
+    }
+  }
   if {$setup < 0} {
     repair_timing -setup -setup_margin 2 -repair_tns 100
   }
@@ -65,18 +104,20 @@ if {$setup < 0 || $hold < 0} {
   detailed_placement
   check_placement -verbose
   set after [net_signatures $block]
-  set destroyed 0
+  # The incremental router drops the wires of nets that repair touched. Any
+  # other net whose pins changed loses its wires here.
+  set changed 0
   dict for {name pins} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
       set wire [[$block findNet $name] getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
-        incr destroyed
       }
+      incr changed
     }
   }
   global_route -end_incremental -allow_congestion
-  puts "eco: wires of $destroyed nets destroyed for rerouting"
+  puts "eco: $changed nets to route again"
   set edited 1
 }
 

@@ -136,11 +136,30 @@ foreach {side patterns} {
 }
 
 # north edge, on M7 over the north row
-# The pins are spread evenly over the whole edge, the host interface in the
-# middle. Packed at the centre, about 150 nets had to leave the edge on M7
-# over a 70 um stretch of the north tiles, where the global router leaves a
-# third of the M7 tracks, and it overflowed there (top-route-2).
-set north [concat [port_names {scan_in*}] [port_names {hclk hresetn ahb_* scan_en}] [port_names {scan_out*}]]
+# The pins are spread evenly over the whole edge. Each tile's scan ports are
+# ordered by the column of the tile, so that they stand near it, and the host
+# interface and the top's own scan ports fill the middle. Packed at the
+# centre, 150 nets had to leave the edge within 70 um, where the global router
+# keeps a third of the M7 tracks over the tiles, and it overflowed there
+# (top-route-2).
+set wanted {}
+for {set column 0} {$column < 4} {incr column} {
+    set target [expr {$column * $column_pitch + $tile_width - 8.0}]
+    foreach tile [list $column [expr {$column + 4}]] {
+        set first [expr {4 * $tile + 4}]
+        for {set bit $first} {$bit < $first + 4} {incr bit} {
+            lappend wanted [list $target "scan_in\[$bit\]"] [list $target "scan_out\[$bit\]"]
+        }
+    }
+}
+set host [concat [port_names {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}] \
+    [port_names {hclk hresetn ahb_* scan_en}] [port_names {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]]
+set index 0
+foreach port $host {
+    lappend wanted [list [expr {$die_width / 2.0 - 120.0 + 240.0 * ($index + 0.5) / [llength $host]}] $port]
+    incr index
+}
+set north [lmap entry [lsort -real -index 0 $wanted] {lindex $entry 1}]
 set all_slots [m7_slots 2 [expr {$die_width - 2}]]
 if {[llength $all_slots] < [llength $north]} {
     error "top floorplan: [llength $all_slots] M7 slots for [llength $north] north pins"

@@ -109,6 +109,46 @@ foreach {name prefix x1 x2} [list \
 
 # global placement
 global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
+
+# cells left outside the die
+# The placer keeps the buffers of its own timing repair, and on some pin plans
+# it left thousands of them at the die's origin (top-place-6). Made virtual,
+# its repair diverged instead (top-place-7). Each such cell is moved to the
+# centre of the cells it connects, held to the spine rows, and legalized below.
+set stray {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    if {$x < [$die xMin] || $y < [$die yMin]} {
+        lappend stray $inst
+    }
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst $stray {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst || [lsearch -exact $stray $neighbour] >= 0 && $pass == 0} continue
+                lassign [$neighbour getLocation] nx ny
+                if {$nx >= [$die xMin] && $ny >= [$die yMin]} {
+                    lappend xs $nx
+                    lappend ys $ny
+                }
+            }
+        }
+        if {[llength $xs]} {
+            set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+            set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+            set y [expr {min(max($y, $spine_low), $spine_high - [[$inst getMaster] getHeight])}]
+            $inst setLocation $x $y
+        }
+    }
+}
+puts "top place: [llength $stray] cells moved from outside the die"
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 

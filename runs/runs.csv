@@ -40,3 +40,8 @@ tile-route-5,route,9.9,0.0,10.8,0,0,,"first full route on the 2.16 um gap, 24.5 
 tile-final-2,final,9.9,0.0,10.8,0,38,,"whole sign-off run: ir 0.891% VDD (limit 0.4%) at the SRAM clock buffers at the row ends beside banks 0 and 1; 38 V1.S.3 markers in 36 of 143 windows at the M1-to-M5 rail vias; every other judged check passed"
 top-route-2,route,-39.3,,-38.7,306,,,"on tile-final-2 views with the north pins packed at the middle: 306 edges of overflow on the north scan nets after the tree; stopped in repair_design (GRT-0232)"
 top-route-gr4,route,,,,249,,,"trial on the scan stage's database with the north pins spread over the edge: no overflow at the north edge, 249 edges in the spine at x = 240 to 260 um"
+tile-final-3,final,0.4,0.0,9.5,0,0,,"sign-off on the grid with M2 rails: 26 checks pass, ir 0.326% VDD, no V1.S.3; electrical fails on 9 pins of net shift_result[19] at 327.2 ps against 320 ps (slow)"
+top-cts-4,cts,-121.0,-800.4,0.6,,,,"on top-place-5 and the views of tile-final-3: every miss on scan_in nets in the functional mode, unbuffered wires of up to 382.6 ps from ports over column 0 to tiles 3 and 7"
+top-place-6,place,,,,,,,"scan ports by column: the placer left 2,079 of its repair buffers at the die's origin; DPL-0036 after 10,743 buffers of repair"
+top-place-7,place,,,,,,,"same with the placer's repair virtual: diverged (GPL-0307)"
+top-place-8,place,28.7,0.0,,,,,"scan ports by column, 2,079 stray cells moved to the centre of their connections before repair; 35,277 cells, 0.2% SLVT"

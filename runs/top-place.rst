@@ -92,3 +92,19 @@ timing views are that abstract's Liberty with every arc moved by the tile's own 
 +11.8 ps, because the ideal-clock views of top-place-3 launched the tile's outputs at the clock edge::
 
     top place: wns 11.8 ps, tns 0.0 ps, 35398 cells, 0.4% SLVT
+
+Pin plans and the placer (top-place-5 to 8)
+-------------------------------------------
+
+With the north pins spread evenly in name order (top-place-5, +13.7 ps), every ``scan_in`` port stood over column 0
+and every ``scan_out`` port over column 3. The clock tree on that placement missed setup by 121.0 ps at the slow
+corner (800.4 ps of TNS), all of it on ``scan_in`` nets in the functional mode, such as ``scan_in[18]`` to
+``u_tile3/scan_in[2]``: 382.6 ps of unbuffered wire with a slew of 1,154.7 ps at the tile pin, whose timing view
+sets no transition limit. The ports of each tile's chains now stand near the tile's column, ordered by column along
+an evenly spread edge, with the host interface in the middle.
+
+On that plan the placer kept the buffers of its own timing repair and left 2,079 of them at the die's origin
+(top-place-6): legalization then failed (DPL-0036) after ``repair_design`` had found 3,097 slew violations and
+inserted 10,743 buffers. With its repair made virtual (``-keep_resize_below_overflow 0``) the placer diverged
+instead (top-place-7, GPL-0307). The stage now keeps the placer's default and moves every cell left outside the die
+to the centre of the cells it connects, held to the spine, before legalization.
