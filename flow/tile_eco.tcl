@@ -100,20 +100,22 @@ if {$setup < 0 || $hold < 0 || $slews > 0 || $loads > 0} {
   detailed_placement
   check_placement -verbose
   set after [net_signatures $block]
-  # The incremental router drops the wires of nets that repair touched. Any
-  # other net whose pins changed loses its wires here.
+  # Routing only the touched nets again stopped with DRT-1231 (a pin without
+  # access point) on an untouched net (tile-eco-1), so every signal wire is
+  # removed and the whole design is routed again on the updated guides.
   set changed 0
   dict for {name pins} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
       incr changed
     }
   }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   global_route -end_incremental
-  puts "eco: $changed nets to route again"
+  puts "eco: $changed nets changed, every net routed again"
   set edited 1
 }
 

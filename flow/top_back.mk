@@ -33,19 +33,21 @@ define run_top_stage
 endef
 
 # stamps
-$(TOP_DIR)/scan.hash: FORCE
+# The tile's views are order-only prerequisites: they are built when missing,
+# and the stamps, which hash their content, decide whether a stage reruns.
+$(TOP_DIR)/scan.hash: FORCE | $(TOP_TILE_VIEWS)
 	@scripts/stamp $@ "$(DONT_USE_CELLS)" $(TOP_BACK_SETUP) flow/top_scan.tcl scripts/top_back_scan_check.tcl \
 	  $(TOP_SDC) $(TOP_TILE_VIEWS)
 
-$(TOP_DIR)/cts.hash: FORCE
+$(TOP_DIR)/cts.hash: FORCE | $(TOP_TILE_VIEWS)
 	@scripts/stamp $@ "$(DONT_USE_CELLS)" $(TOP_BACK_SETUP) flow/top_cts.tcl scripts/top_back_balance.tcl scripts/top_back_report.tcl \
 	  $(TOP_SDC) $(TOP_TILE_VIEWS)
 
-$(TOP_DIR)/route.hash: FORCE
+$(TOP_DIR)/route.hash: FORCE | $(TOP_TILE_VIEWS)
 	@scripts/stamp $@ "$(DONT_USE_CELLS) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS)" $(TOP_BACK_SETUP) flow/top_route.tcl scripts/top_back_report.tcl \
 	  $(TOP_SDC) $(TOP_TILE_VIEWS)
 
-$(TOP_DIR)/eco.hash: FORCE
+$(TOP_DIR)/eco.hash: FORCE | $(TOP_TILE_VIEWS)
 	@scripts/stamp $@ "$(DONT_USE_CELLS)" $(TOP_BACK_SETUP) flow/top_extract.tcl flow/top_eco.tcl scripts/top_back_report.tcl \
 	  $(TOP_SDC) $(TOP_TILE_VIEWS)
 
@@ -53,7 +55,7 @@ $(TOP_DIR)/final.hash: FORCE
 	@scripts/stamp $@ "$(TOP_TILE_GDS)" $(TOP_BACK_SETUP) flow/top_finish.tcl scripts/top_back_stream.py \
 	  scripts/top_back_scan_check.tcl $(TOP_TILE_LEF) $(TOP_TILE_GDS)
 
-$(TOP_DIR)/views.hash: FORCE
+$(TOP_DIR)/views.hash: FORCE | $(TOP_TILE_VIEWS)
 	@scripts/stamp $@ "" $(TOP_BACK_SETUP) flow/top_views.tcl scripts/top_back_report.tcl $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 # usage: $(call check_top_chains,DATABASE,LOG)
@@ -64,7 +66,7 @@ define check_top_chains
 endef
 
 # stages
-$(TOP_DIR)/6_scan.odb: $(TOP_DIR)/5_place.odb $(TOP_TILE_VIEWS) $(TOP_DIR)/scan.hash
+$(TOP_DIR)/6_scan.odb: $(TOP_DIR)/5_place.odb $(TOP_DIR)/scan.hash
 	$(call run_top_stage,flow/top_scan.tcl,6_scan)
 	$(call check_top_chains,$@,6_scan_chains)
 

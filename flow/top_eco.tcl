@@ -1,9 +1,10 @@
 # ECO on the routed top.
-# Reads the routed database with the parasitics extracted from it, repairs
-# setup and hold where either fails at a corner, destroys the wires of every
-# net whose pins were added, removed, moved or resized, and routes again.
-# Markers left by the router of the route stage are repaired by the same
-# detailed route. The stage fails if any marker is left.
+# Reads the routed database with the parasitics extracted from it, reports its
+# timing and routes again where the route stage left markers. The stage fails
+# if any marker is left. Timing is not repaired here: an edit on the routed
+# tile made its whole database route again (tile-eco-1 and 2), which at the top
+# takes longer than the route stage itself, so the routed top's setup, hold and
+# slew misses stay listed with their figures.
 source scripts/top_back_setup.tcl
 source scripts/top_back_report.tcl
 
@@ -15,115 +16,20 @@ foreach corner $corners {
   read_spef -corner $corner $out_dir/8_route.spef
 }
 
-# figures before the ECO
+# figures of the routed top
 write_stage_report 8_route_extracted
 set markers 0
 if {[file exists $out_dir/reports/8_route_drc.rpt]} {
   set markers [regexp -all -line {^violation type} [exec cat $out_dir/reports/8_route_drc.rpt]]
 }
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-set slews [sta::max_slew_violation_count]
-set loads [sta::max_capacitance_violation_count]
-puts [format "eco: routed top, setup %.1f ps, hold %.1f ps, %d markers" \
-  [expr {1e12 * $setup}] [expr {1e12 * $hold}] $markers]
-puts "eco: $slews slew and $loads capacitance violations"
+puts [format "eco: routed top, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, %d markers" \
+  [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $markers]
 
-# pins of every signal net, by instance, pin, master and place
-proc net_signatures {block} {
-  set signatures [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
-# drivers of the pins over their slew limit
-proc slew_drivers {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set drivers {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
-      foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
-        lappend drivers [get_full_name [get_cells -of_objects $pin]]
-      }
-    }
-  }
-  return [lsort -unique $drivers]
-}
-
-set edited 0
-if {$setup < 0 || $hold < 0 || $slews > 0 || $loads > 0} {
-  set before [net_signatures $block]
-  set_routing_layers -signal M2-M8 -clock $::env(TOP_CLOCK_LAYERS)
-  set_global_routing_layer_adjustment M2 0.2
-  set_global_routing_layer_adjustment M3 0.15
-  set_global_routing_layer_adjustment M4-M7 0.1
-  set_global_routing_layer_adjustment M8 1.0
-  global_route -start_incremental
-  if {$slews > 0 || $loads > 0} {
-    repair_design -slew_margin 5 -cap_margin 5
-    # repair_design leaves a slew a few ps over its limit where the driver is
-    # small, so such a driver is taken one drive strength up
-    foreach name [slew_drivers] {
-      set cell [get_cells $name]
-      set master [get_property [get_lib_cells -of_objects $cell] name]
-      if {[regexp {^(.*x)(\d+)(f?_ASAP7_75t_\w+)$} $master -> head size tail]} {
-        foreach bigger [list [expr {$size + 1}] [expr {$size * 2}]] {
-          set candidate [get_lib_cells -quiet */$head$bigger$tail]
-          if {[llength $candidate]} {
-            set candidate [lindex $candidate 0]
-            replace_cell $cell $candidate
-            puts "eco: $name from $master to [get_property $candidate name]"
-            break
-          }
-        }
-      }
-    }
-  }
-  if {$setup < 0} {
-    repair_timing -setup -setup_margin 2 -repair_tns 100
-  }
-  set_dont_use $slvt_cells
-  repair_timing -hold -hold_margin 5
-  unset_dont_use $slvt_cells
-  foreach pattern $dont_use_cells {
-    set_dont_use [get_lib_cells -quiet */$pattern]
-  }
-  detailed_placement
-  check_placement -verbose
-  set after [net_signatures $block]
-  # The incremental router drops the wires of nets that repair touched. Any
-  # other net whose pins changed loses its wires here.
-  set changed 0
-  dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr changed
-    }
-  }
-  global_route -end_incremental -allow_congestion
-  puts "eco: $changed nets to route again"
-  set edited 1
-}
-
-if {$edited || $markers > 0} {
-  file delete -force $out_dir/reports/8_eco_drc.rpt
+# markers
+if {$markers > 0} {
   set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+  file delete -force $out_dir/reports/8_eco_drc.rpt
   detailed_route -output_drc $out_dir/reports/8_eco_drc.rpt -droute_end_iter 30 -verbose 1
   set markers 0
   if {[file exists $out_dir/reports/8_eco_drc.rpt]} {

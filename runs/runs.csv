@@ -45,3 +45,9 @@ top-cts-4,cts,-121.0,-800.4,0.6,,,,"on top-place-5 and the views of tile-final-3
 top-place-6,place,,,,,,,"scan ports by column: the placer left 2,079 of its repair buffers at the die's origin; DPL-0036 after 10,743 buffers of repair"
 top-place-7,place,,,,,,,"same with the placer's repair virtual: diverged (GPL-0307)"
 top-place-8,place,28.7,0.0,,,,,"scan ports by column, 2,079 stray cells moved to the centre of their connections before repair; 35,277 cells, 0.2% SLVT"
+top-grid-3,pdn,,,,,,,"drop run on the current floorplan and the placed tile's abstract: 1.23% VDD, 1.40% VSS at 1.25 times an estimated 33 mW per tile (41.2 mW), 60 bump pads as sources"
+tile-route-6,route,0.4,0.0,9.5,0,0,,"grid with M2 rails; one repair round at global route (+1.8/+10.4 ps), 27.5 min of detailed routing, no marker; figures extracted in the ECO stage"
+tile-eco-1,eco,0.4,0.0,9.5,,,,"INVx1 driving shift_result[19] taken to INVx2 for 9 slew misses; routing the two touched nets stopped with DRT-1231 on an untouched pin"
+tile-eco-2,eco,0.5,0.0,9.5,0,0,,"same edit, every signal wire removed and routed again on the updated guides: 29.1 min, no marker"
+top-cts-5,cts,3.5,0.0,-0.3,,,,"on top-place-8 and the views of tile-final-3; fast hold +0.7 ps; mean latency 548.2/339.6 ps; DFE registers 0.1 to 2.1 ps, egress 10.3 to 16.7 ps after the mean (slow); 39,000 cells, 0.6% SLVT"
+top-route-3,route,-64.6,-1450.5,-29.9,0,,,"global route with M8 emptied: no overflow; after one repair round -64.6 ps setup (egress arbiter), -29.9 ps hold (fast); detailed routing not finished at the stop"

@@ -1,6 +1,6 @@
 name,figure,value
 cgra_tile,bench_samples_per_kcycle,1000
-cgra_tile,cell_area_um2,3453.4
+cgra_tile,cell_area_um2,3453.42
 cgra_tile,core_area_um2,13543.3
 cgra_tile,die_area_um2,14052.8
 cgra_tile,excepted_endpoints,0
@@ -8,7 +8,7 @@ cgra_tile,exceptions,2
 cgra_tile,hold_slack_ns,0.009472
 cgra_tile,period_ns,1.01725
 cgra_tile,power_mw,19.5564
-cgra_tile,setup_slack_ns,0.000356
+cgra_tile,setup_slack_ns,0.000501
 cgra_tile,synth_cells,25586
 cgra_tile,timed_endpoints,10860
-cgra_tile,wire_length_um,219882
+cgra_tile,wire_length_um,219879

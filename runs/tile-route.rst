@@ -133,3 +133,46 @@ same figures as run tile-route-4, and detailed routing needed 24.5 minutes of wa
 The wire length is 219,896 um. The ECO stage extracted the routed database and found setup at +9.9 ps (slow) and hold
 at +10.8 ps (fast), so it changed nothing. Finish, the three views and the scan shift simulation followed (run
 tile-final-2).
+
+ECO on the routed tile (tile-eco-1, tile-eco-2)
+-----------------------------------------------
+
+The tile was placed and routed again with M2 rails in its grid (tile-route-6). Placement and the clock tree gave the
+figures of tile-place-6 and tile-cts-6, one round of repair at global route left +1.8 ps of setup and +10.4 ps of
+hold, and detailed routing ended with no marker after 27.5 minutes.
+
+The first sign-off with M2 rails (tile-final-3) left nine pins of net ``shift_result[19]`` at 327.2 ps against the
+320 ps limit at the slow corner, all driven by one ``INVx1`` in ``u_shift1``. ``repair_design`` on the extracted
+database found the violation and changed nothing, so the ECO stage now takes such a driver one drive strength up
+(``INVx2``). Routing the two touched nets again (tile-eco-1) reran every region of the tile and stopped in its third
+pass on a net that had not been touched::
+
+   [INFO DRT-0199]   Number of violations = 116.
+   [ERROR DRT-1231] Pin u_landing/sample_i\[1\]$_SDFF_PP0_/D does not have access point
+
+The stage now removes every signal wire after the repair and routes the whole tile again on the updated guides
+(tile-eco-2). That took 29.1 minutes on 8 threads, beside the top's route, and ended with no marker::
+
+   [INFO DRT-0199]   Number of violations = 11416.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: 0 markers left
+
+.. list-table:: Routed tile before and after the ECO (slow setup, fast hold, extracted in the flow)
+   :header-rows: 1
+
+   * - Run
+     - Setup (ps)
+     - Hold (ps)
+     - Slew misses
+     - Wire length (um)
+   * - tile-route-6, M2 rails
+     - +0.4
+     - +9.5
+     - 9
+     - 220,398
+   * - tile-eco-2
+     - +0.5
+     - +9.5
+     - none in sign-off
+     - 219,805

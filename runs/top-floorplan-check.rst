@@ -54,3 +54,12 @@ Not checked
 
 The top has no scan stage yet, so its scan flops and chains were reported as not
 inserted and not stitched, which is not a miss until a stage sets SCAN_CHAINS.
+
+Router layers above the limit
+-----------------------------
+
+The top's route and ECO stages give the global router M8 with all of its capacity removed (see the top routing
+record), while the detailed router stays on M7. The check accepts a setting one layer above the limit only where the
+same script sets that layer's adjustment to 1.0, and notes it. With the ECO script's M8 adjustment changed to 0.9 in
+the working tree, it reported ``MISS flow/top_eco.tcl routes signals up to M8, above M7`` and failed; with 1.0 it
+passes on top-place-8.

@@ -150,3 +150,33 @@ global route only):
 The floorplan now spreads the north pins evenly over the whole edge with the host interface in the middle and the
 scan ports on either side. The 249 edges that are left lie where the configuration buses leave the middle of the
 spine. The repairs at global route accept the same overflow, and detailed routing settles it.
+
+On the routed tile's views (top-cts-5, top-route-3)
+---------------------------------------------------
+
+With the pin plan of top-place-8 and the views of the routed tile, the clock tree left +3.5 ps of setup and -0.3 ps
+of hold at the slow corner and +0.7 ps of hold at the fast one (top-cts-5, mean latency 548.2 ps slow and 339.6 ps
+fast, DFE registers 0.1 to 2.1 ps and egress registers 10.3 to 16.7 ps after the mean at the slow corner). The global
+route had no overflow on any layer (top-route-3)::
+
+   M2              774531        185700           23.98%             0 /  0 /  0
+   M4              776065        257365           33.16%             0 /  0 /  0
+   M6              597156        186755           31.27%             0 /  0 /  0
+   Total          5046489        922788           18.29%             0 /  0 /  0
+
+The routed estimate cost 86 ps of setup, and one round of repair left -64.6 ps (TNS -1,450.5 ps) at the slow corner
+and -29.9 ps of hold (TNS -1,477.9 ps) at the fast one:
+
+============================  ========  ========  ========  ========
+Point (run top-route-3)       Setup     Setup     Hold      Hold
+                              slow      fast      slow      fast
+============================  ========  ========  ========  ========
+after the tree (placement)    +3.5      +180.3    -0.3      +0.7
+global route, before repair   -82.4     +180.4    -36.1     -41.5
+global route, after repair    -64.6     +177.9    -8.4      -29.9
+============================  ========  ========  ========  ========
+
+The worst setup paths run from an egress FIFO of one column into the egress arbiter, clocked from another column.
+Launch and capture share only the clock root, and the routed west trunk buffer takes 112.4 ps against 75.0 ps for
+the east one, so the arbiter sees about 60 ps of skew in the wrong direction on top of 958 ps of logic and wire from
+``count[3]`` of FIFO 5 to ``arb_data[11]``.

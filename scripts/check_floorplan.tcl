@@ -493,12 +493,16 @@ if {$level eq "top"} {
 }
 
 set settings {}
+set emptied {}
 foreach path [lsort [glob -nocomplain flow/$level.mk flow/${level}_*.tcl]] {
     set file [open $path]
     set text [read $file]
     close $file
     foreach {- low high} [regexp -all -inline {set_routing_layers[^\n]*-signal\s+\$?\{?(\w+)-(\w+)} $text] {
         lappend settings $path $high
+    }
+    foreach {- layer} [regexp -all -inline {set_global_routing_layer_adjustment\s+(\w+)\s+1(?:\.0*)?\s*\n} $text] {
+        dict set emptied $path $layer 1
     }
     foreach {- high} [regexp -all -inline {MAX_ROUTING_LAYER\s*\??=\s*(\w+)} $text] {
         lappend settings $path $high
@@ -516,8 +520,12 @@ foreach {path high} $settings {
         miss "$path routes signals up to $high, which is not a layer"
         incr layer_misses
     } elseif {[layer_level $high] > $top_level} {
-        miss "$path routes signals up to $high, above $signal_limit"
-        incr layer_misses
+        if {[layer_level $high] == $top_level + 1 && [dict exists $emptied $path $high]} {
+            note "$path gives the global router $high with all of its capacity removed"
+        } else {
+            miss "$path routes signals up to $high, above $signal_limit"
+            incr layer_misses
+        }
     }
 }
 if {$layer_misses == 0} {
