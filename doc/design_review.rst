@@ -78,7 +78,7 @@ document. A run marked planned does not exist yet.
      - The 20 um rule holds for the DFE and egress ports. The AHB, scan and reset registers sit in the spine, and about
        140 um of M7 over the tiles fits the 1.3 ns left on ``hclk``.
      - CI floorplan check (pin sides, DFE and egress pin-to-register distance), AHB port timing in the top's
-       sign-off run (planned)
+       clock-tree run (top-cts-5) and in the top's sign-off run (planned, the top's detailed route has not finished)
    * - R9
      - At N_ALU = 8 the plan's fields, with a 5-bit select on every operand, do not fit a 256-bit step word.
      - serious
@@ -92,21 +92,23 @@ document. A run marked planned does not exist yet.
      - The 2.4% at the workload's power is split as 0.4% in the tile and 2.0% in the top. Sources are points within
        each bump's pad footprint, the M8 and M9 straps are sized from a drop run on the floorplan, and a run-time
        fakeram Liberty copy without its placeholder power groups makes the SRAMs count 2 and 5 mW once.
-     - drop run on the floorplanned top grid (run top-grid-2: 2.10% on VDD and 1.96% on VSS at 1.25 times an
-       estimated tile power), ir check at both levels and the per-instance script at 1.25 times (planned)
+     - drop run on the floorplanned top grid (run top-grid-3: 1.23% on VDD and 1.40% on VSS at 1.25 times an
+       estimated 33 mW per tile), the tile's ir check (tile-final-4), the top's ir check and the per-instance script
+       at 1.25 times (planned, the top's detailed route has not finished)
    * - R11
      - At 104 x 125 um the plan's cells and macros give 48.2% before about 2,160 hold buffers on the SRAM inputs, taps
        and 8 to 24% growth to routing, which gives 50 to 56%.
      - minor
      - The estimate includes them (110 x 132 um), and the outline is set from the first placed tile.
-     - CI floorplan check (utilization of the placed tile: 45.4% before routing in run tile-place-4, against
-       48% less the 3 points that the tree, hold repair and routing add)
+     - CI floorplan check (utilization of the placed tile: 45.6% before routing in run tile-place-6, against
+       48% less the 3 points that the tree, hold repair and routing add), and ``own-clock`` on the routed tile
+       (47.8%, tile-final-4)
    * - R12
      - Egress-drop and overflow flags in the tile would report events that happen in the top. They would be
        constant tile outputs and fail the structure check.
      - minor
      - The tile reports only bank conflicts (``err``). The top keeps the overflow and drop flags of all tiles.
-     - structure check of the tile's sign-off run (planned)
+     - structure check of the tile's sign-off run (tile-final-4, passed)
    * - R13
      - The size ceilings in the limits are twice the estimates, and the size check passes a tile of up to 69,000
        cells.

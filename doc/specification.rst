@@ -1296,6 +1296,14 @@ each test case. The self-checking testbench ``cgra_tb`` drives the top only thro
 The workload prints ``FIGURE samples_per_kcycle N``, which is 1000 times the samples taken at the DFE input and
 delivered equalized at egress, over the cycles in which the DFE offered them. The goal is 1000.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit d679b88, which is the last commit that changed ``rtl/``. The routed tile's sign-off run
+passed its RTL, gate-level, equivalence, structure and crossing checks on it, and no run of either level has called
+for an RTL change since. From the freeze on, an RTL change needs a reason from a report, a review finding or a
+failing test, and its commit names that reason. Coverage of lines and branches is part of CI from the freeze on.
+
 References
 ----------
 

@@ -242,3 +242,28 @@ tile has no ``9_final.v``, and uses the top's synthesized netlist until the top 
 its own. Flat timing places the port budgets at the mean arrival over all
 registers of both levels, where sign-off of the top counts the top's registers
 only.
+
+Runs on the routed tile
+-----------------------
+
+On the databases of runs tile-eco-2 and top-cts-5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``own-xcheck``
+     - PASS on the RTL, on both synthesized netlists, and on the tile's final netlist under the top's synthesized one
+       (10 control outputs known in every one of 400 cycles after 10 ns of reset)
+   * - ``own-scan``
+     - the tile's four chains (609, 609, 608 and 608 flops) shift a pattern through in 673 cycles; the top's chains,
+       simulated from the scan stage's netlist with the eight tiles' final netlists, had not finished after 25
+       minutes and were stopped, so the check did not pass
+   * - ``own-slvt``
+     - PASS: tile 0.17%, top 0.63%, array 0.24%
+   * - ``own-clock``
+     - PASS: 108.432 x 129.600 um (1:1.195), 47.8% routed, all 403 pins on the spine edge; insertion 186.4 ps slow,
+       136.4 ps typical and 107.8 ps fast
+   * - ``own-flat-timing``, ``own-ir``
+     - not run, since the top has no final netlist and no sign-off run

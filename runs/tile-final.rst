@@ -111,3 +111,17 @@ a cell's own V1 cut or a router's V1 cut (9 nm apart in x and 27 nm in y, agains
 cap). The grid now has M2 rails on the M1 rails, as the platform's own grid does, joined M1 to M2 and M2 to M5. The M2
 rail gives the rail vias an end cap, so their corner spacing becomes 27 nm, and it halves the rail resistance. The
 pin slots and the M5 and M6 straps are unchanged.
+
+Sign-off of the tile after its ECO (tile-final-4)
+-------------------------------------------------
+
+``signoff run signoff/cgra_tile.toml --record`` on the database of run tile-eco-2 (4 threads, 26 minutes) passed
+every check::
+
+   figures: bench_samples_per_kcycle=1000 synth_cells=25586 die_area_um2=14053 core_area_um2=13543 cell_area_um2=3453.4 wire_length_um=2.1988e+05 power_mw=19.556 period_ns=1.0172 setup_slack_ns=0.000501 hold_slack_ns=0.009472 timed_endpoints=10860 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS cgra_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The drop is 0.326% on VDD and 0.311% on VSS at 19.6 mW, the deck's windows showed no marker of a class that stock
+blocks do not break, and the electrical check found no slew over its limit. Setup is met by 0.5 ps at the slow
+corner, which leaves no margin for the 4 to 6 ps that flat timing can take from a block's hold or setup. The record
+check was not compared, since this run wrote the figures that later runs compare with.
