@@ -1048,8 +1048,8 @@ south pins on M7 over the tiles. M8 and M9 carry power only.
      - ``egr_*``, at the east end of the spine
      - 37
    * - north
-     - ``hclk``, ``hresetn``, ``ahb_*`` and ``scan_en`` in the middle, ``scan_in`` west of them and ``scan_out`` east,
-       evenly spread over the edge
+     - ``hclk``, ``hresetn``, ``ahb_*``, ``scan_en`` and the top's own scan ports in the middle, the scan ports of
+       each tile near its column, all evenly spread over the edge
      - 189
    * - south
      - ``clk``, ``rst_n``, in the middle channel
