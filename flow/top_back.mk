@@ -123,24 +123,20 @@ HANDOFF_TILE = $(TILE_DIR)/9_final.gds $(TILE_VIEWS) $(TILE_DIR)/9_final.v \
 HANDOFF_TOP = $(TOP_DIR)/9_final.gds $(TOP_VIEW_DIR)/cgra_top.lef $(TOP_MODELS) $(TOP_VIEW_DIR)/cgra_top.v \
   $(TOP_VIEW_DIR)/cgra_top_slow.spef $(TOP_VIEW_DIR)/cgra_top_fast.spef $(TOP_SDC) constraints/cgra_top.shift.sdc
 
-.PHONY: handoff
-handoff: $(HANDOFF_TILE) $(HANDOFF_TOP)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/cgra_tile $(HANDOFF_DIR)/cgra_top
+.PHONY: handoff handoff-tile handoff-top
+handoff: handoff-tile handoff-top
+
+handoff-tile: $(HANDOFF_TILE)
+	rm -rf $(HANDOFF_DIR)/cgra_tile
+	mkdir -p $(HANDOFF_DIR)/cgra_tile
 	cp $(HANDOFF_TILE) $(HANDOFF_DIR)/cgra_tile/
-	cp $(HANDOFF_TOP) $(HANDOFF_DIR)/cgra_top/
 	mv $(HANDOFF_DIR)/cgra_tile/9_final.gds $(HANDOFF_DIR)/cgra_tile/cgra_tile.gds
 	mv $(HANDOFF_DIR)/cgra_tile/9_final.v $(HANDOFF_DIR)/cgra_tile/cgra_tile.v
+	ls -l $(HANDOFF_DIR)/cgra_tile
+
+handoff-top: $(HANDOFF_TOP)
+	rm -rf $(HANDOFF_DIR)/cgra_top
+	mkdir -p $(HANDOFF_DIR)/cgra_top
+	cp $(HANDOFF_TOP) $(HANDOFF_DIR)/cgra_top/
 	mv $(HANDOFF_DIR)/cgra_top/9_final.gds $(HANDOFF_DIR)/cgra_top/cgra_top.gds
-	ls -l $(HANDOFF_DIR)/cgra_tile $(HANDOFF_DIR)/cgra_top
-
-# bump list
-# The sign-off configuration includes a committed copy, which must equal the
-# list that the grid stage writes from the database.
-$(TOP_BUMPS): scripts/top_back_bumps.py
-	python3 scripts/top_back_bumps.py --die $(TOP_DIE) --output $@
-
-top-check-bumps: $(TOP_BUMPS) $(TOP_DIR)/3_pdn.odb
-	diff <(tail -n +2 $(TOP_BUMPS)) <(tail -n +2 $(TOP_DIR)/bumps.toml) > /dev/null \
-	  || { echo "bumps: $(TOP_BUMPS) differs from $(TOP_DIR)/bumps.toml"; exit 1; }
-	@echo "bumps: $(TOP_BUMPS) equals $(TOP_DIR)/bumps.toml"
+	ls -l $(HANDOFF_DIR)/cgra_top

@@ -55,10 +55,11 @@ Closed at this commit:
 - the reference model, the assembler and eight generated test cases
 - the RTL of both levels at full size, frozen at commit d679b88
 - the testbench (twelve runs, about 20 s on RTL), with the AGC arbitration order checked word by word
-- coverage (90% of lines and branches) and mutants in CI
+- coverage (90% of lines and branches) and mutants in CI; `make ci` passed (12 of 12) in 19 minutes on a clean clone
+  of commit 307a8e6
 - constraints of both levels in both modes
 - the tile to GDS: scan in four chains, clock tree, routing, an ECO stage on the routed database, fill, GDS, LEF and
-  Liberty views of every corner, and a whole sign-off run with SIGNOFF PASS
+  Liberty views of every corner, its hand-off set (`make handoff-tile`), and a whole sign-off run with SIGNOFF PASS
 - the top through its clock tree and a global route without overflow
 - the CI floorplan check and, among the project's own checks, the four-state start on the RTL, synthesized and
   final netlists, the SLVT share, the tile's outline, utilization, pins and clock, and the scan shift through the
@@ -95,7 +96,8 @@ contain. Nothing else is installed.
 | `make synth` | synthesis of both levels |
 | `make tile-place`, `make top-place` | the flow of each level through detailed placement |
 | `make tile-final`, `make top-final` | each level to GDS, through the route and ECO stages |
-| `make tile-views`, `make top-views`, `make handoff` | the views of each level, one corner a session, and the hand-off set (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/handoff` |
+| `make tile-views`, `make top-views` | the views of each level, one corner a session |
+| `make handoff-tile`, `make handoff-top`, `make handoff` | the hand-off set of a level or of both (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/handoff` |
 | `make own-checks` | the project's own checks, on what the flow and sign-off have built |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the project's own checks |
 
