@@ -52,3 +52,4 @@ tile-eco-2,eco,0.5,0.0,9.5,0,0,,"same edit, every signal wire removed and routed
 top-cts-5,cts,3.5,0.0,-0.3,,,,"on top-place-8 and the views of tile-final-3; fast hold +0.7 ps; mean latency 548.2/339.6 ps; DFE registers 0.1 to 2.1 ps, egress 10.3 to 16.7 ps after the mean (slow); 39,000 cells, 0.6% SLVT"
 top-route-3,route,-64.6,-1450.5,-29.9,0,,,"global route with M8 emptied: no overflow; after one repair round -64.6 ps setup (egress arbiter), -29.9 ps hold (fast); detailed routing not finished at the stop"
 tile-final-4,final,0.5,0.0,9.5,0,0,,"SIGNOFF PASS, 27 checks; ir 0.326% VDD at 19.6 mW; recorded in runs/signoff.csv"
+top-signoff-1,signoff,,,,,,,"whole sign-off run without a routed top: SIGNOFF OPEN, 7 passed (lock, design, size, bench, coverage, mutants, goals), every layout and timing check open under its pending row"

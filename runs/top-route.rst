@@ -180,3 +180,20 @@ The worst setup paths run from an egress FIFO of one column into the egress arbi
 Launch and capture share only the clock root, and the routed west trunk buffer takes 112.4 ps against 75.0 ps for
 the east one, so the arbiter sees about 60 ps of skew in the wrong direction on top of 958 ps of logic and wire from
 ``count[3]`` of FIFO 5 to ``arb_data[11]``.
+
+Detailed route and the top's sign-off run (top-route-3, top-signoff-1)
+---------------------------------------------------------------------
+
+Detailed routing of run top-route-3 (8 threads, beside the tile's ECO for its first half hour) took 48.9 minutes for
+its first pass::
+
+   [INFO DRT-0199]   Number of violations = 31462.
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 70% with 16378 violations.
+
+It was in its second pass when the runs of this commit ended, so the top has no routed database. Where the markers
+lie was not examined, since the router writes its report only at the end.
+
+``signoff run signoff/cgra_top.toml`` was run whole on what exists (run top-signoff-1, 4 threads, 13 minutes). It
+gave SIGNOFF OPEN: lock, design, size, bench (16 of 16), coverage, mutants (survivors 14 and 29, as before) and goals
+passed, and every check that reads the routed database stopped on the missing ``9_final.odb`` under its pending row.

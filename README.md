@@ -27,7 +27,9 @@ coverage and mutant figures from the sign-off run tile-final-4 and from commit 2
 the specification's, at SS, 0.63 V, 100 C with 5% OCV (hold at FF too).
 
 The tile is signed off: `signoff run signoff/cgra_tile.toml` gives SIGNOFF PASS (run tile-final-4). The top is not:
-its detailed route had not finished at this commit, so it has no GDS and no sign-off run.
+its detailed route had not finished at this commit, so it has no GDS. A whole `signoff run signoff/cgra_top.toml`
+(run top-signoff-1) gives SIGNOFF OPEN: lock, design, size, bench, coverage, mutants and goals pass, and every check
+that needs the routed top stands open in `signoff/pending`.
 
 | Target | Specification | Tile | Top | Runs |
 |---|---|---|---|---|
@@ -60,15 +62,16 @@ Closed at this commit:
 - constraints of both levels in both modes
 - the tile to GDS: scan in four chains, clock tree, routing, an ECO stage on the routed database, fill, GDS, LEF and
   Liberty views of every corner, its hand-off set (`make handoff-tile`), and a whole sign-off run with SIGNOFF PASS
-- the top through its clock tree and a global route without overflow
+- the top through its clock tree and a global route without overflow, and a whole sign-off run of it (SIGNOFF OPEN,
+  top-signoff-1) whose open checks are exactly the rows of `signoff/pending`
 - the CI floorplan check and, among the project's own checks, the four-state start on the RTL, synthesized and
   final netlists, the SLVT share, the tile's outline, utilization, pins and clock, and the scan shift through the
   tile's four chains, each seen to fail on a bad input
 
 Open, with their figures in `signoff/pending`:
 
-- the top's detailed route. The global route of run top-route-3 has no overflow. The detailed router took 48.9 minutes on 8 threads for its first pass, which left 31,462 violations, and was in its second pass when the runs of this commit ended. Without it the top has no GDS, no hand-off
-  views and no sign-off run, and flat timing and the per-instance drop cannot run.
+- the top's detailed route. The global route of run top-route-3 has no overflow. The detailed router took 48.9 minutes on 8 threads for its first pass, which left 31,462 violations, and was in its second pass when the runs of this commit ended. Without it the top has no GDS and no hand-off
+  views, its layout, timing and gate-level checks cannot run, and neither can flat timing and the per-instance drop.
 - the top's timing at global route: -64.6 ps of setup on the egress arbiter, whose launch and capture columns share
   only the clock root, and -29.9 ps of hold at the fast corner (top-route-3). The route stage repairs once; the ECO
   stage of the top reports timing and does not repair it.
