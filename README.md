@@ -85,6 +85,8 @@ Open, with their figures in `signoff/pending`:
   at the die's origin on one pin plan, and the stage moves such cells back; an edit on a routed database must route
   the whole level again (DRT-1231 otherwise)
 - two mutant survivors that no zero-delay RTL simulation can show (`runs/top-mutants.rst`)
+- the tile meets setup by 0.5 ps at the slow corner; flat timing across the hierarchy, which can take 4 to 6 ps
+  from a block, has not run
 
 ## Building and testing
 
