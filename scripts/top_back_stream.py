@@ -57,10 +57,14 @@ result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(top_cell)
 
+# The kit has no layout for its SRAM macros, so the tile's GDS carries them as
+# empty cells, as the tile's own stream does.
 empty = sorted(cell.name for cell in result.each_cell() if cell.is_empty())
 orphans = [cell.name for cell in result.each_cell() if cell.name != top and cell.parent_cells() == 0]
-missing = [name for name in empty if not (name == "cgra_tile" and not tile_gds)]
-print(f"stream: {len(sources)} layouts merged; cgra_tile {'from ' + tile_gds if tile_gds else 'left empty, no tile GDS given'}")
+black_boxes = [name for name in empty if name.startswith("fakeram7_")]
+missing = [name for name in empty if name not in black_boxes and not (name == "cgra_tile" and not tile_gds)]
+print(f"stream: {len(sources)} layouts merged; cgra_tile {'from ' + tile_gds if tile_gds else 'left empty, no tile GDS given'}; "
+      f"no layout for {', '.join(black_boxes) or 'none'}")
 if missing or orphans:
     raise RuntimeError(f"stream: cells without layout {missing}, orphan cells {orphans}")
 
