@@ -41,11 +41,11 @@ export TOP_SIGNAL_LAYERS = M2-M7
 export TOP_CLOCK_LAYERS = M4-M7
 
 # detailed route
-# A pass of the router takes 45 to 60 minutes at the top, and nothing is saved
-# until the router ends, so the route stage stops after its first two passes
-# (iterations 0 and 1) and saves the database. The ECO stage routes on from it
-# until no marker is left.
-export TOP_ROUTE_END_ITER = 1
+# A pass of the router that rips up every net takes 45 to 64 minutes at the
+# top. The route stage runs the router's two first passes and then repair
+# passes at the markers; no repair pass starts after TOP_ROUTE_BUDGET minutes,
+# and the database is saved in every case.
+export TOP_ROUTE_BUDGET = 150
 
 # placement
 export TOP_PLACE_DENSITY = 0.5

@@ -49,11 +49,11 @@ $(TOP_DIR)/groute.hash: FORCE | $(TOP_TILE_VIEWS)
 	  scripts/top_back_report.tcl scripts/top_back_balance.tcl $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 $(TOP_DIR)/route.hash: FORCE | $(TOP_TILE_VIEWS)
-	@scripts/stamp $@ "$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_END_ITER)" $(TOP_BACK_SETUP) flow/top_detail.tcl \
+	@scripts/stamp $@ "$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_BUDGET)" $(TOP_BACK_SETUP) flow/top_detail.tcl scripts/top_back_droute.tcl \
 	  scripts/top_back_report.tcl
 
 $(TOP_DIR)/eco.hash: FORCE | $(TOP_TILE_VIEWS)
-	@scripts/stamp $@ "$(DONT_USE_CELLS)" $(TOP_BACK_SETUP) flow/top_extract.tcl flow/top_eco.tcl scripts/top_back_report.tcl \
+	@scripts/stamp $@ "$(DONT_USE_CELLS)" $(TOP_BACK_SETUP) flow/top_extract.tcl flow/top_eco.tcl scripts/top_back_droute.tcl scripts/top_back_report.tcl \
 	  $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 $(TOP_DIR)/final.hash: FORCE
@@ -101,7 +101,7 @@ $(TOP_DIR)/9_final.odb: $(TOP_DIR)/8_eco.odb $(TOP_DIR)/final.hash
 $(TOP_DIR)/9_final.gds $(TOP_DIR)/9_final.v $(TOP_DIR)/9_final.def: $(TOP_DIR)/9_final.odb
 
 $(TOP_DIR)/top_final.png: $(TOP_DIR)/9_final.odb flow/top_image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$< IMAGE=$(abspath $@) \
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$< IMAGE=$(abspath $@) IMAGE_WIRES=1 \
 	  $(OPENROAD) -no_splash -gui -exit flow/top_image.tcl > $(TOP_DIR)/logs/top_final_image.log 2>&1
 	test -s $@
 

@@ -6,24 +6,27 @@ load_checkpoint $out_dir/8_groute.odb
 file mkdir $out_dir/reports
 
 # detailed route
-# A report is written after every pass, so that the markers can be read while
-# the router runs.
+# In single steps (scripts/top_back_droute.tcl): the router's two first passes,
+# then repair passes at the markers until none is left or the time budget
+# ends. The database is written in every case; the ECO stage routes on from it
+# and fails if a marker is left.
+source scripts/top_back_droute.tcl
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 file delete -force $out_dir/reports/8_route_drc.rpt
-detailed_route -output_drc $out_dir/reports/8_route_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter $::env(TOP_ROUTE_END_ITER) -verbose 1
-
-# The database is written first, so that the router's hour is kept whatever
-# follows. The ECO stage routes on from it and fails if a marker is left.
+set left [route_in_steps full $out_dir/reports/8_route_drc.rpt $::env(TOP_ROUTE_BUDGET)]
 write_db $out_dir/8_route.odb
 check_antennas -report_file $out_dir/reports/8_route_antenna.rpt
 
 # summary
-set markers 0
+# An error here would make the stage fail and its database be deleted, so the
+# router's own count is written, with the count of its report beside it; the
+# ECO stage reads the report and fails on any marker.
+set listed none
 if {[file exists $out_dir/reports/8_route_drc.rpt]} {
-  set markers [regexp -all -line {^violation type} [exec cat $out_dir/reports/8_route_drc.rpt]]
+  set listed [regexp -all -line {^violation type} [exec cat $out_dir/reports/8_route_drc.rpt]]
 }
 set summary [open $out_dir/reports/8_route_summary.rpt w]
-puts $summary "router_markers $markers"
+puts $summary "router_markers $left"
+puts $summary "report_markers $listed"
 close $summary
 puts [exec cat $out_dir/reports/8_route_summary.rpt]

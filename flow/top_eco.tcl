@@ -104,16 +104,20 @@ if {$setup < 0 || $hold < 0 || $slews > 0 || $loads > 0} {
 }
 
 # detailed route
-# The router can stop with DRT-1231 on a pin whose access was taken by the old
-# wires of a net that was not touched. The wires of every net on that cell are
-# then removed too and the router is run again.
+# In single steps (scripts/top_back_droute.tcl): one step routes the nets that
+# lost their wires and finds the markers, then repair steps follow at the
+# markers. The router can stop with DRT-1231 on a pin whose access was taken by
+# the old wires of a net that was not touched. The wires of every net on that
+# cell are then removed too and the router is run again.
+source scripts/top_back_droute.tcl
 if {$edited || $markers > 0} {
   set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
   for {set attempt 1} {1} {incr attempt} {
     file delete -force $out_dir/reports/8_eco_drc.rpt
-    if {![catch {detailed_route -output_drc $out_dir/reports/8_eco_drc.rpt -droute_end_iter 30 -verbose 1} message]} {
+    if {![catch {route_in_steps open $out_dir/reports/8_eco_drc.rpt $::env(TOP_ROUTE_BUDGET)} left]} {
       break
     }
+    set message $left
     if {$attempt >= 4 || ![regexp {No access point for ([^/\s]+)/} $message -> name]} {
       error "eco: detailed route stopped: $message"
     }
@@ -128,10 +132,7 @@ if {$edited || $markers > 0} {
       }
     }
   }
-  set markers 0
-  if {[file exists $out_dir/reports/8_eco_drc.rpt]} {
-    set markers [regexp -all -line {^violation type} [exec cat $out_dir/reports/8_eco_drc.rpt]]
-  }
+  set markers $left
   check_antennas -report_file $out_dir/reports/8_eco_antenna.rpt
 }
 puts "eco: $markers markers left"

@@ -4,8 +4,14 @@ read_db $::env(IMAGE_ODB)
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 
-# cells are below a pixel at this scale, so their density is shown instead
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+# Cells are below a pixel at this scale, so the placed top shows their density.
+# The routed top (IMAGE_WIRES=1) shows its signal wires instead, with the
+# fill left out.
+if {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES)} {
+  gui::set_display_controls "Instances/Physical/*" visible false
+} else {
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
 
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -52,21 +52,57 @@ foreach corner $corners {
 
 # repair at global route
 # Routed wires replace the placement estimate, so setup and hold are repaired
-# again, in one round because each takes minutes on the egress arbiter.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-set_dont_use $slvt_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
-unset_dont_use $slvt_cells
-foreach pattern $dont_use_cells {
-  set_dont_use [get_lib_cells -quiet */$pattern]
+# again. In top-route-6 one round left -42.8 ps: the round's own estimate was
+# +7.5 ps, but the legalizer moved cells of the clock tree and its sinks, the
+# incremental route rerouted their nets, and the east taps came 10 to 13 ps
+# later. Here every cell that was placed before a round and kept its master is
+# locked while the new and resized cells are legalized, and a second round
+# follows when the first leaves setup or hold failing on the new estimate.
+set block [ord::get_db_block]
+proc repair_round {round setup_margin hold_margin} {
+  global block slvt_cells dont_use_cells out_dir corners
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  set_dont_use $slvt_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+  unset_dont_use $slvt_cells
+  foreach pattern $dont_use_cells {
+    set_dont_use [get_lib_cells -quiet */$pattern]
+  }
+  set locked 0
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+      $inst setPlacementStatus LOCKED
+      incr locked
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $out_dir/reports/8_route_congestion_repair$round.rpt
+  estimate_parasitics -global_routing
+  foreach corner $corners {
+    puts "route: round $round ($locked cells locked), $corner setup\
+      [picoseconds [sta::worst_slack_scene [sta::find_scene $corner] max]] ps,\
+      hold [picoseconds [sta::worst_slack_scene [sta::find_scene $corner] min]] ps,\
+      tap arrivals [lmap t [tap_arrivals $corner] {picoseconds $t}] ps"
+  }
 }
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/8_route_congestion_repair.rpt
-estimate_parasitics -global_routing
-foreach corner $corners {
-  puts "route: $corner tap arrivals after repair [lmap t [tap_arrivals $corner] {picoseconds $t}] ps"
+repair_round 1 10 5
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+  repair_round 2 15 5
 }
 check_placement -verbose
 write_stage_report 8_route_global
