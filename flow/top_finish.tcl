@@ -3,13 +3,32 @@ source scripts/top_back_setup.tcl
 set ::clock_tree_built 1
 load_checkpoint $out_dir/8_eco.odb
 set block [ord::get_db_block]
+
+# taps
+# The tiles' rows are tapped with TAPCELL_ASAP7_75t_R, and the top's were
+# tapped with the L flavor of the same cell, which differs in its threshold
+# implant only. The sign-off's well check takes as taps only cells of masters
+# that the top places, so it found the tiles' 1,768 n-wells without a tap
+# (a trial on the route stage's database of top-route-7). The top's taps are
+# swapped for the R flavor, as in the tiles; nothing is moved or rerouted.
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+set tap_r [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_L"} {
+    $inst swapMaster $tap_r
+    incr swapped
+  }
+}
+puts "finish: $swapped taps swapped for TAPCELL_ASAP7_75t_R"
 set dbu [$block getDbUnitsPerMicron]
 
 # fill
 # Only the spine has rows. The placer fills each gap with cells of its
-# neighbours' implant, so the SLVT cells get fill of their own flavor.
+# neighbours' implant, so the SLVT cells and the R taps get fill of their own
+# flavor.
 set fillers {}
-foreach flavor {L SL} {
+foreach flavor {L SL R} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fillers ${cell}_ASAP7_75t_$flavor
   }

@@ -8,7 +8,7 @@ file mkdir $view_dir
 
 # netlist without fill
 set fill {}
-foreach flavor {L SL} {
+foreach flavor {L SL R} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill ${cell}_ASAP7_75t_$flavor
   }

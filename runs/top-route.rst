@@ -287,3 +287,60 @@ pointer and not a number::
 So the routed database was lost and the ECO stage, the finish and the top's sign-off could not run. The stage now
 writes the database right after the router and reports only the marker count. The marker report of the second pass
 was kept (2,025 markers, the antenna check found none).
+
+top-route-7: repair with locked cells, detailed route in single steps
+-----------------------------------------------------------------------
+
+Flow of commit b07462c, on the tree of top-cts-6, 8 threads.
+
+The repair round of top-route-6 had ended at +7.5 ps setup on its own estimate, and the estimate after the
+incremental global route read -42.8 ps. The legalizer had moved cells of the clock tree and their sinks by up to
+1.3 um, the incremental route rerouted their nets, and the east taps arrived 10 to 13 ps later (172.9 and 169.1 ps
+before, 182.2 and 182.0 ps after, slow). The round now locks every cell that was placed before it and kept its
+master, so only new and resized cells are legalized (39,001 cells locked). The taps keep their arrivals
+(163.8, 163.1, 172.9 and 169.1 ps slow) and the round ends, on the new estimate:
+
+=====================================  ========  ========  ========  ========
+figure                                 setup     setup     hold      hold
+                                       slow      fast      slow      fast
+=====================================  ========  ========  ========  ========
+global route, before repair            -16.4     +188.1    -5.6      -7.9
+global route, after repair             +17.2     +188.1    +5.3      +5.1
+=====================================  ========  ========  ========  ========
+
+Repair inserted 55 buffers for slew, 2 for setup, resized 4 cells and inserted 108 hold buffers; 39,117 cells,
+0.7% SLVT, spine rows 39.9% full, no overflow (total wire 649,610 um before repair). No second round was needed.
+
+The detailed router's own schedule starts with three passes that rip up every net (iterations 0 to 2), and a second
+call of ``detailed_route`` on a routed database starts it over. A trial on the routed tile (its route stage's
+database, 136 of 27,363 nets stripped of their wires, 4 threads) was at 60% of its incremental first pass after
+7.3 minutes, the same processor time as the tile's own first pass (60% at 3.6 minutes on 8 threads), so an ECO
+route on the top would spend about an hour before it repaired a marker. The route stage now gives the router's
+steps one by one (``scripts/top_back_droute.tcl``): the two first passes, then the schedule's repair rows at the
+markers, less rows 17 and 25 that rip up every net again, until no marker is left or 150 minutes are spent.
+
+The detailed route of top-route-7 (8 threads, alone on the machine but for short trials) ended with no marker after
+four steps and 143.8 minutes, pin access included:
+
+=====  ====================================  ==========  =========
+step   rows of the router's schedule         minutes     markers
+=====  ====================================  ==========  =========
+0      iteration 0 (every net)               42.5        14,963
+1      iteration 1 (every net, offset -2)    66.0        1,923
+2      repair row 3 (nets at markers)        26.5        103
+3      repair row 4 (offset -1)              6.1         0
+=====  ====================================  ==========  =========
+
+Markers of the first pass by layer (the second pass's 1,923 were 366 eolKeepOut and 398 recheck on M2, 154 cut
+spacing on V4)::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    492      0    419      0     19      0     12      0
+   EOL                  0    362      0     99      0    190      0     24      0      4      0      0
+   Metal Spacing       11    262      0    467      0   1162      0    228      0     45      0      1
+   Recheck             10   2385      0   1646      0    570      0    113      0     17      0      2
+   Short                0    680     23    259     10    849     17    162      9     47      0      1
+   eolKeepOut           0   2892      0    370      0    978      0     99      0     27      0      0
+
+Total wire 562,884 um, 452,951 vias. The antenna check found no violation (the kit's technology LEF has no antenna
+rules, so it cannot find any).

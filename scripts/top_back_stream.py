@@ -19,7 +19,7 @@ technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 lef_dir = os.path.join(platform, "lef")
 options.lefdef_config.lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")] + [
-    os.path.join(lef_dir, f"asap7sc7p5t_28_{flavor}_1x_220121a.lef") for flavor in ("L", "SL")
+    os.path.join(lef_dir, f"asap7sc7p5t_28_{flavor}_1x_220121a.lef") for flavor in ("L", "SL", "R")
 ] + [os.path.abspath(tile_lef)]
 
 layout = pya.Layout()
@@ -39,7 +39,7 @@ width, height = float(size.group(1)), float(size.group(2))
 for cell in layout.each_cell():
     if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
-sources = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds") for flavor in ("L", "SL")]
+sources = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds") for flavor in ("L", "SL", "R")]
 if tile_gds:
     sources.append(os.path.abspath(tile_gds))
 for source in sources:

@@ -7,9 +7,12 @@ synth = "build/cgra_top/1_synth.v"
 odb = "build/cgra_top/9_final.odb"
 gds = "build/cgra_top/9_final.gds"
 
+# The top is floorplanned and routed with the placed tile's abstract, whose pins
+# are those of the final tile's view; its blockages end 0.084 um lower and leave
+# out the SLVT implant layers.
 [[macro]]
 name = "cgra_tile"
-lef = "build/cgra_tile/views/cgra_tile.lef"
+lef = "build/cgra_tile/abstract/cgra_tile.lef"
 gds = "build/cgra_tile/9_final.gds"
 lib = { slow = "build/cgra_tile/views/cgra_tile_slow.lib", typical = "build/cgra_tile/views/cgra_tile_typical.lib", fast = "build/cgra_tile/views/cgra_tile_fast.lib" }
 
@@ -67,3 +70,45 @@ name = "ahb_*"
 modes = ["shift"]
 input_ns = [0.0, 1.1]
 output_ns = [0.0, 1.1]
+
+# inputs that the interface document marks as ignored
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]",
+         "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]",
+         "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hprot", "ahb_hburst",
+         "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the slave decodes address bits 15 to 0 and ignores HPROT, HBURST and HMASTLOCK (interface document, AHB-Lite ports); HTRANS bit 1 alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+# clock-domain crossings (specification, Crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.host_req", "u_bridge.host_ack", "u_bridge.host_busy"]
+reason = "request (hclk to clk) and acknowledge and busy (clk to hclk) of the four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_host_reset.stage_n"]
+reason = "host reset pin, asserted asynchronously and released through the hclk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage_n"]
+reason = "core reset pin, asserted asynchronously and released through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.rst_n"]
+reason = "the fabric side's copy of the core reset, through a two-flop synchronizer in hclk, so that the slave refuses transfers during the core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.host_write", "u_ahb.host_addr", "u_ahb.host_wdata"]
+reason = "request fields, held by the slave while host_req is high; the bridge takes them only once its synchronized copy of host_req is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.host_err", "u_bridge.host_rdata"]
+reason = "response fields, set by the bridge before host_ack rises and held until host_req falls; the slave takes them only once its synchronized copy of host_ack is high"
