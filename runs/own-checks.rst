@@ -301,3 +301,33 @@ On the databases of runs tile-eco-2 and top-cts-5:
        136.4 ps typical and 107.8 ps fast
    * - ``own-flat-timing``, ``own-ir``
      - not run, since the top has no final netlist and no sign-off run
+
+own-checks-3
+------------
+
+``make -k own-checks OWN_THREADS=4`` on the finish of top-signoff-3 (the top's route stage's database, finished
+without the ECO) and the tile of tile-final-4, while top-signoff-3 ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``own-xcheck``
+     - PASS on the RTL, the synthesized netlists and the final netlists of both levels (10 control outputs known in
+       every one of 400 cycles after 10 ns of reset)
+   * - ``own-scan``
+     - PASS: the tile's four chains (1,282 shifts) and the top's 36 chains in the final netlists (3,508, 3,508,
+       3,507 and 102 of its own, 32 tile chains; 7,080 shifts), Verilator
+   * - ``own-slvt``
+     - PASS: tile 0.17%, top 0.68% (265 of 39,117 cells), array 0.25%
+   * - ``own-clock``
+     - PASS: as before (tile unchanged)
+   * - ``own-flat-timing``
+     - MISS: hold -30.5 ps (slow) and -12.0 ps (fast), in both modes, from the tiles' output registers to the top's
+       column registers (worst ``u_tile3/u_io/out_data[27]`` to ``u_column3/out_data[27]``). The tile's register
+       clocks come 211 ps after its pin, and flat timing derates that part of the tree by 5% against the top's
+       capture tree, which the tile's timing view cannot show. Setup +0.5 ps (slow) and +187.3 ps (fast); 2,775
+       drivers without a load have no parasitics, every loaded net has them
+   * - ``own-ir``
+     - FAIL: it reads the top's sign-off report, which top-signoff-3 had not written yet

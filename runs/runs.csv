@@ -61,3 +61,6 @@ top-route-5,route,-44.9,-236.6,-2.3,0,,,"global route: no overflow, +17.5 ps set
 top-grid-4,grid,,,,,,,"drop run on the 40 um spine's grid: 1.23% VDD, 1.40% VSS at the tile pins at 1.25 times 33 mW a tile, as on the 30 um spine"
 top-route-6,route,-42.8,-245.7,-9.6,0,15542,,"global route with 0.6/0.45/0.15 adjustments: no overflow, M2 demand 129,000; first detailed pass 45.8 min, 15,542 markers; stopped in the second pass (11,003 at 30%)"
 top-route-6a,route,,,,0,2025,,"same global route, route stage stopping after iterations 0 and 1: 46.4 + 64.2 min, 2,025 markers, wire 570,961 um; database lost to a script error in the wire-length summary before write_db"
+top-route-7,route,17.2,0.0,5.1,0,0,,"global route with unchanged cells locked during repair: taps kept their arrivals, +17.2 ps setup and +5.1 ps hold (fast) at global route, 39,117 cells; detailed route in single steps: 14,963 / 1,923 / 103 / 0 markers in 143.8 min, wire 562,884 um"
+top-route-7-extracted,route,11.7,0.0,-9.3,,0,,"route stage's database with extracted parasitics (ECO stage's first figure): 295 slew violations, 9 ports without a buffer"
+top-eco-2,eco,11.7,0.0,-9.3,,2220,,"ECO on top-route-7: 9 port buffers, 152 slew buffers, 281 hold buffers, 861 nets rerouted; open-net step 48.7 min to 4,689 markers, first repair row 2,220 after 111.8 min; stopped"

@@ -344,3 +344,20 @@ spacing on V4)::
 
 Total wire 562,884 um, 452,951 vias. The antenna check found no violation (the kit's technology LEF has no antenna
 rules, so it cannot find any).
+
+top-eco-2: ECO on the routed top, stopped
+-----------------------------------------
+
+Flow of commit 1c2cdf5 (a first start, top-eco-1, was stopped after its repair to add the port buffers). On the
+route stage's database with extracted parasitics: setup +11.7 ps, hold -9.3 ps (fast), 295 slew violations, no
+capacitance violation, no marker. The ECO buffered the nine ports, inserted 152 buffers in 113 nets for slew
+(24 cells resized) and 281 hold buffers, and stripped the wires of the 861 nets it changed. Its detailed route
+(single steps, 8 threads) then took 48.7 minutes for the step that routes the open nets and finds the markers, and
+left 4,689 markers; the first repair row brought them to 2,220 after another 63 minutes. The route stage's own
+repair rows had gone from 1,923 to 103 to 0. At that rate the ECO would not have ended within the session, so it
+was stopped, and the top's finish and sign-off were made from the route stage's database (top-signoff-3).
+
+The ECO's changes are too many for a route that only finds and repairs markers: 433 new buffers in the spine's
+rows, most of them for hold and slew that the global route's estimate did not show. The next change is to repair
+hold and slew at global route with the margin that extraction took here (14.4 ps of hold at the fast corner
+between the global route's estimate and extraction), so that the ECO has little left to route.
