@@ -330,4 +330,5 @@ without the ECO) and the tile of tile-final-4, while top-signoff-3 ran.
        capture tree, which the tile's timing view cannot show. Setup +0.5 ps (slow) and +187.3 ps (fast); 2,775
        drivers without a load have no parasitics, every loaded net has them
    * - ``own-ir``
-     - FAIL: it reads the top's sign-off report, which top-signoff-3 had not written yet
+     - FAIL while top-signoff-3 ran (no report yet); run again after it: PASS, worst 1.28% (``u_tile1``, VSS; the
+       top's 4.98 mV at the instance's pins and the tile's own 2.18 mV) of 3% at 1.25 times the workload's power

@@ -64,3 +64,4 @@ top-route-6a,route,,,,0,2025,,"same global route, route stage stopping after ite
 top-route-7,route,17.2,0.0,5.1,0,0,,"global route with unchanged cells locked during repair: taps kept their arrivals, +17.2 ps setup and +5.1 ps hold (fast) at global route, 39,117 cells; detailed route in single steps: 14,963 / 1,923 / 103 / 0 markers in 143.8 min, wire 562,884 um"
 top-route-7-extracted,route,11.7,0.0,-9.3,,0,,"route stage's database with extracted parasitics (ECO stage's first figure): 295 slew violations, 9 ports without a buffer"
 top-eco-2,eco,11.7,0.0,-9.3,,2220,,"ECO on top-route-7: 9 port buffers, 152 slew buffers, 281 hold buffers, 861 nets rerouted; open-net step 48.7 min to 4,689 markers, first repair row 2,220 after 111.8 min; stopped"
+top-signoff-3,signoff,11.7,,-9.3,,51,,"whole run on the route stage's database finished without the ECO: SIGNOFF FAIL (rtl: the AHB slave's recoded state machine); open slack (hold), electrical, drc (M9.W.5 at the bump pads); 25 checks passed; own-ir 1.28%"

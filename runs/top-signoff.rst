@@ -46,14 +46,24 @@ top-signoff-3
 
 ``signoff run signoff/cgra_top.toml -j 7 --record`` in this checkout, on the route stage's database of top-route-7
 finished by the finish stage of commit 1c2cdf5 (fill, R taps, GDS) outside make, because the ECO (top-eco-2) did
-not finish. Checks that had ended when this record was written:
+not finish. Verdict: SIGNOFF FAIL (rtl failed, with no pending row at the time of the run; slack, electrical and
+drc open), 25 passed, 2,549 s for drc, about 43 minutes in all beside the own checks.
 
-* passed: lock, design, bench (16 items), coverage, gatesim (24 items), size, equiv, structure, crossings,
-  placement, macros, grid, routing, power, ir, lvs, corners, parasitics, clocks, sdc, constrained, exceptions;
-  rebuilt, frozen and antenna N/A (no listed view, nothing frozen, no antenna rules in the kit).
+* passed: lock, design, bench (16 items), coverage, mutants, gatesim (24 items), size, equiv, structure,
+  crossings, placement, macros, grid, routing, power, ir, lvs, corners, parasitics, clocks, sdc, constrained,
+  exceptions, levels, goals; rebuilt, frozen, antenna and faults N/A (no listed view, nothing frozen, no antenna
+  rules in the kit, no fault listed); record wrote 14 figures to ``runs/signoff.csv``.
 * open: slack (hold only), electrical (slew and port buffers), as in ``signoff/pending``.
 * worst slacks (func; shift the same): setup +11.7 ps SS (egress FIFO 0's read pointer), +181.3 ps FF, +140.0 ps
   TT; hold +0.1 ps SS, -4.7 ps TT and -9.3 ps FF (the loader's context slices to its ``cfg_wdata`` registers).
 * ir: 0.71% worst drop on VDD and on VSS at the top, at the 270 bump points, with each tile at the 19.56 mW of
   its own run.
-* mutants, rtl, drc, levels, goals and record had not ended; drc had checked 50 of its 282 windows.
+* drc: M9.W.5, 51 markers at the 16 um bump pads (maximum width of M9 2 um), in the 282 of 1,410 windows that the
+  deck ran on; 415,036 markers in 18 rules that stock blocks break too (most of them V7.M8.AUX.2 in the grid's
+  via arrays). The M4.W.5, M2.A.1, V1.M2.EN.2, M1.A.1 and M2.W.1 markers of the trial's window files lay in the
+  margins around the windows, which the deck does not judge.
+* rtl: 69 of 10,683 registers differ or have no match, all in the AHB-Lite slave. Synthesis recoded its state
+  register (state[2:0] in the RTL; state[0], state[2], state[3] and state[4] in the netlist), and the check pairs
+  the bits by name: state[2], ``ahb_hreadyout``, ``ahb_hresp``, ``host_req`` and the 32 bits of ``host_wdata``
+  differ, state[0] and the 32 bits of ``ahb_hrdata`` have no match; four ``tile_cfg_target[1]`` registers rest on
+  random runs. equiv and gatesim passed on the same netlist.

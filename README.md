@@ -33,8 +33,8 @@ It is routed with no router marker (top-route-7) and streamed to GDS, but its EC
 and nine unbuffered ports, did not finish its detailed route in this session, so the top's GDS and sign-off run
 (top-signoff-3) come from the route stage's database, finished without the ECO. On it, hold misses by 9.3 ps at FF,
 287 pins are over the slew limit at SS, nine ports have no buffer, and the kit's deck finds rules that stock blocks
-do not break (the bump pads among them). Every other check that had ended when these figures were written passed;
-see Status.
+do not break (M9.W.5 at the bump pads). The rtl check finds the AHB-Lite slave's state machine recoded by synthesis.
+Every other check passed; see Status.
 
 | Target | Specification | Tile | Top | Runs |
 |---|---|---|---|---|
@@ -49,10 +49,10 @@ see Status.
 | pins and layers | tile ports on the spine edge, signals through M6; top signals through M7, M8 and M9 power only | 403 pins on M5 at the spine edge, signals on M2 to M6 | DFE west, egress east, AHB-Lite and scan north; routed on M2 to M7, no router marker, wire 562,884 um; nine ports without a buffer (open) | tile-final-4, top-route-7, top-signoff-3 |
 | top floorplan | two rows of four around a spine, channels at most 12 um | n/a | die 468.720 x 299.430 um, channels 11.664 um, spine 40.230 um (rows 39.8% full) | top-place-9, top-cts-6 |
 | supply | bumps on a 50 um pitch, VDD and VSS alternating | grid of M1 and M2 rails, M5 and M6 straps | 60 pads of 16 um on M9 in a checkerboard | top-grid-4 |
-| static IR | 3% per rail in every tile instance at 1.25 times peak; 0.4% in the tile at the workload | 0.326% (VDD), 0.311% (VSS) at 19.6 mW | 0.71% (VDD and VSS) at the top in sign-off, each tile at its own run's 19.56 mW; the per-instance figure at 1.25 times (own-ir) has not run; 1.40% (VSS) in the grid's own drop run | top-signoff-3, top-grid-4 |
-| DRC and LVS | no class of error beyond a stock block's | clean | LVS passed (metal traced to every pin, wells tapped); DRC: rules beyond a stock block's (M9.W.5 at the 16 um bump pads, M4.W.5, M2.A.1, V1.M2.EN.2, M1.A.1, M2.W.1 in 50 of 282 sampled windows of the trial) | tile-final-4, top-signoff-3, top-signoff-2 |
+| static IR | 3% per rail in every tile instance at 1.25 times peak; 0.4% in the tile at the workload | 0.326% (VDD), 0.311% (VSS) at 19.6 mW | worst 1.28% (u_tile1, VSS) at 1.25 times the workload, the top's drop at the instance pins plus the tile's own; 0.71% at the top alone in sign-off | own-ir (own-checks-3), top-signoff-3 |
+| DRC and LVS | no class of error beyond a stock block's | clean | LVS passed (metal traced to every pin, wells tapped); DRC: one rule beyond a stock block's, M9.W.5 (51 markers at the 16 um bump pads, 282 of 1,410 windows) | tile-final-4, top-signoff-3 |
 | size | about 23,000 cells per tile, 16,500 at the top | 25,586 synthesized, 27,335 routed | 34,815 synthesized (size check passed), 39,117 routed | first synthesis, tile-final-4, top-route-7, top-signoff-3 |
-| function | bench, coverage and mutants | 12 of 12 runs pass; coverage and mutants pass | 12 of 12 runs pass, coverage passed, gate-level simulation of the final netlist passed; mutants 28 of 30 and 20 of 20 (commit 2316dda) | tile-final-4, top-signoff-3 |
+| function | bench, coverage and mutants | 12 of 12 runs pass; coverage and mutants pass | 12 of 12 runs pass, coverage and mutants passed, gate-level simulation of the final netlist passed | tile-final-4, top-signoff-3 |
 
 ## Status
 
@@ -71,11 +71,13 @@ Closed at this commit:
 - the top on a 40 um spine through its clock tree, a global route without overflow whose repair keeps the clock
   tree in place (+17.2 ps setup, +5.1 ps hold), and a detailed route with no marker (top-route-7, 143.8 minutes in
   single steps), fill and GDS
-- a whole sign-off run on the routed top (top-signoff-3, on the route stage's database finished without the ECO).
-  Passed: lock, design, bench, coverage, gatesim, size, equiv, structure, crossings, placement, macros, grid,
-  routing, power, ir, lvs, corners, parasitics, clocks, sdc, constrained and exceptions. Open: slack (hold),
-  electrical (slew, port buffers) and drc; mutants, rtl, drc, levels, goals and record had not ended when these
-  figures were written
+- a whole sign-off run on the routed top (top-signoff-3, on the route stage's database finished without the ECO):
+  SIGNOFF FAIL, since rtl failed with no pending row at the time of the run. Passed: lock, design, bench, coverage,
+  mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid, routing, power, ir, lvs, corners,
+  parasitics, clocks, sdc, constrained, exceptions, levels and goals. Open: slack (hold), electrical (slew, port
+  buffers), drc (the bump pads) and rtl (the AHB-Lite slave's recoded state machine); figures in `runs/signoff.csv`
+- the per-instance static drop (own-ir): worst 1.28% (u_tile1, VSS) of 3% at 1.25 times the workload's power, the
+  top's drop at the instance's pins plus the tile's own
 - the CI floorplan check and, among the project's own checks, the four-state start on the RTL, synthesized and
   final netlists, the SLVT share (0.68% of the top's cells, 0.25% of the array), the tile's outline, utilization,
   pins and clock, and the scan shift through the tile's four chains and the top's 36 in the final netlists, each
@@ -89,10 +91,13 @@ Open, with their figures in `signoff/pending`:
   stage's database, on which hold misses by 9.3 ps at FF (144 endpoints) and 4.7 ps at TT, 287 pins exceed the
   320 ps slew limit at SS, and nine ports meet logic with no buffer. The next step is to repair hold and slew at
   global route with the margin that extraction took (14.4 ps of hold at FF), so that the ECO has little to route.
-- the top's DRC: the kit's deck finds M9.W.5 at the 16 um bump pads on M9 (2 um maximum width), and M4.W.5,
-  M2.A.1, V1.M2.EN.2, M1.A.1 and M2.W.1 over spine cells (50 of 282 sampled windows in the trial top-signoff-2);
-  the pads need another form, and the M4 markers, pairs of edges 40 nm apart at x positions about 10 um apart, are
-  not traced
+- the top's DRC: the kit's deck finds M9.W.5, 51 markers at the 16 um bump pads on M9 (2 um maximum width), in
+  the 282 of 1,410 windows that it ran on (top-signoff-3); the pads need another form, which changes the grid stage.
+  The trial's window files also held M4.W.5, M2.A.1, V1.M2.EN.2, M1.A.1 and M2.W.1 markers in the margins around
+  its windows, outside what the deck judges; they are not traced
+- the top's rtl check: 69 of 10,683 registers differ or have no match, all in the AHB-Lite slave, whose state
+  register synthesis recoded (RTL state[2:0]; netlist state[0], [2], [3], [4]); equiv and gatesim pass. The fix is
+  to synthesize the top without recoding its state machines
 - flat timing across the hierarchy (own-flat-timing): setup +0.5 ps at the slow corner, but hold -30.5 ps at the
   slow corner from the tiles' output registers to the top's column registers, where the tile's timing view hides
   5% OCV on the tile's own clock tree (the top's sign-off with the view reads +0.1 ps there)
