@@ -361,3 +361,9 @@ The ECO's changes are too many for a route that only finds and repairs markers: 
 rows, most of them for hold and slew that the global route's estimate did not show. The next change is to repair
 hold and slew at global route with the margin that extraction took here (14.4 ps of hold at the fast corner
 between the global route's estimate and extraction), so that the ECO has little left to route.
+
+A trial at global route on the same tree (top-route-7 with a hold margin of 20 ps and slew and capacitance margins
+of 20%, 8 threads, in a scratch folder) found 7,825 endpoints under the hold margin, against 214 at 5 ps, and was
+stopped in its hold repair: a blanket margin would fill the spine with buffers. The 14.4 ps that extraction took at
+the fast corner has to be met on the paths that lose it (the loader's context registers and the tiles' outputs to
+the column registers, which flat timing also shows), not on every endpoint.
