@@ -11,7 +11,7 @@ if {[info commands ord::get_db_block] eq ""} {
     }
     set env(CHECK_LEVEL) [lindex $argv 0]
     set env(CHECK_ODB) [lindex $argv 1]
-    if {[catch {exec openroad -exit -no_init -no_splash [info script] >@ stdout 2>@ stderr} message options]} {
+    if {[catch {exec openroad -threads 4 -exit -no_init -no_splash [info script] >@ stdout 2>@ stderr} message options]} {
         set code [dict get $options -errorcode]
         if {[lindex $code 0] eq "CHILDSTATUS"} {
             exit [lindex $code 2]
@@ -62,8 +62,123 @@ proc is_flop {inst} {
     return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
 }
 
-proc is_buffer {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+# Buffers and inverters are told by their pins, not their names. A cell with one signal
+# input and one signal output can be nothing else, so the HB delay cells and CKINVDC inverters count too.
+proc is_repeater {inst} {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![info exists ::repeaters($name)]} {
+        set inputs 0
+        set outputs 0
+        set others 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            switch [$mterm getIoType] {
+                INPUT { incr inputs }
+                OUTPUT { incr outputs }
+                default { incr others }
+            }
+        }
+        set ::repeaters($name) [expr {![$master isBlock] && $inputs == 1 && $outputs == 1 && $others == 0}]
+    }
+    return $::repeaters($name)
+}
+
+proc repeater_net {inst direction} {
+    foreach iterm [$inst getITerms] {
+        if {$direction eq "in" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# pins and ports a net reaches through buffers and inverters
+proc fanout_ends {net} {
+    set ends {}
+    set ports {}
+    set nets [list $net]
+    set depth 0
+    set front [list $net]
+    set seen [dict create]
+    while {$front ne {}} {
+        set next {}
+        foreach wire $front {
+            foreach bterm [$wire getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT"} {
+                    lappend ports $bterm
+                }
+            }
+            foreach iterm [$wire getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![is_repeater $inst]} {
+                    lappend ends $iterm
+                    continue
+                }
+                if {[dict exists $seen $inst]} continue
+                dict set seen $inst 1
+                set output [repeater_net $inst out]
+                if {$output ne "NULL"} {
+                    lappend next $output
+                    lappend nets $output
+                }
+            }
+        }
+        if {$next ne {}} {
+            incr depth
+        }
+        set front $next
+    }
+    return [dict create ends $ends ports $ports nets $nets depth $depth]
+}
+
+# pin or port that drives a net through buffers and inverters
+proc driver_end {net} {
+    set depth 0
+    set seen {}
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                break
+            }
+        }
+        if {$driver eq ""} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    return [list port $bterm $depth]
+                }
+            }
+            return [list none "" $depth]
+        }
+        set inst [$driver getInst]
+        if {![is_repeater $inst] || $inst in $seen} {
+            return [list pin $driver $depth]
+        }
+        lappend seen $inst
+        set net [repeater_net $inst in]
+        if {$net eq "NULL"} {
+            return [list none "" $depth]
+        }
+        incr depth
+    }
+}
+
+proc end_kind {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        return macro
+    }
+    if {[is_flop $inst]} {
+        return register
+    }
+    return logic
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 proc centre {box} {
@@ -320,42 +435,6 @@ if {$sides_ok} {
 }
 
 # channels, spine and port registers of the top
-proc registers_after {net depth} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[is_flop $inst]} {
-            lappend found $inst
-        } elseif {$depth > 0 && [is_buffer $inst]} {
-            foreach other [$inst getITerms] {
-                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-                    lappend found {*}[registers_after [$other getNet] [expr {$depth - 1}]]
-                }
-            }
-        }
-    }
-    return $found
-}
-
-proc register_before {net depth} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[is_flop $inst]} {
-            return [list $inst]
-        }
-        if {$depth > 0 && [is_buffer $inst]} {
-            foreach other [$inst getITerms] {
-                if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
-                    return [register_before [$other getNet] [expr {$depth - 1}]]
-                }
-            }
-        }
-    }
-    return {}
-}
-
 if {$level eq "top"} {
     foreach row {north south} {
         set boxes {}
@@ -400,7 +479,10 @@ if {$level eq "top"} {
 
     set limit_um [dict get $limit port_distance]
     set worst 0.0
+    set longest 0
     set checked 0
+    set ports 0
+    set port_misses $misses
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
         if {![string match dfe_* $name] && ![string match egr_* $name]} continue
@@ -408,12 +490,42 @@ if {$level eq "top"} {
             note "egr_ready drives the enables of the egress output and skid registers, not a register of its own"
             continue
         }
+        incr ports
         set net [$bterm getNet]
-        set registers [expr {[$bterm getIoType] eq "INPUT" ? [registers_after $net 3] : [register_before $net 3]}]
-        if {$registers eq {}} {
-            miss "port $name has no register"
+        if {$net eq "NULL"} {
+            miss "port $name has no net"
             continue
         }
+        set registers {}
+        if {[$bterm getIoType] eq "INPUT"} {
+            set fanout [fanout_ends $net]
+            set depth [dict get $fanout depth]
+            foreach iterm [dict get $fanout ends] {
+                switch [end_kind $iterm] {
+                    register { lappend registers [$iterm getInst] }
+                    macro { miss "port $name reaches macro pin [pin_name $iterm] through $depth buffers and inverters, not a register" }
+                }
+            }
+            if {$registers eq {}} {
+                miss "port $name reaches no register through $depth buffers and inverters"
+                continue
+            }
+        } else {
+            lassign [driver_end $net] kind driver depth
+            if {$kind eq "pin" && [end_kind $driver] eq "register"} {
+                lappend registers [$driver getInst]
+            } elseif {$kind eq "pin"} {
+                miss "port $name is driven by [end_kind $driver] pin [pin_name $driver] through $depth buffers and inverters, not a register"
+                continue
+            } elseif {$kind eq "port"} {
+                miss "port $name is driven by port [$driver getName] through $depth buffers and inverters"
+                continue
+            } else {
+                miss "port $name has no driver behind its $depth buffers and inverters"
+                continue
+            }
+        }
+        set longest [expr {max($longest, $depth)}]
         lassign [centre [pin_box $bterm]] pin_x pin_y
         foreach inst $registers {
             if {![$inst isPlaced]} {
@@ -429,7 +541,15 @@ if {$level eq "top"} {
             }
         }
     }
-    pass [format "%d DFE and egress port registers checked, farthest %.1f um from its pin" $checked $worst]
+    set summary [format "%d DFE and egress ports, %d port registers checked, farthest %.1f um from its pin, up to %d buffers and inverters between" \
+        $ports $checked $worst $longest]
+    if {$ports == 0} {
+        miss "no DFE or egress ports"
+    } elseif {$misses == $port_misses} {
+        pass $summary
+    } else {
+        note $summary
+    }
 }
 
 # routing layers, in the database and in the flow's settings
@@ -551,17 +671,15 @@ if {$scan == 0} {
     pass "all $scan flops are scan flops"
 }
 
+# The chain takes a flop's SI in preference to a port, because the egress registers
+# also drive their ports through inverters.
 proc chain_length {net visited} {
     upvar $visited seen
     set length 0
     while {1} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
-                return [list $length [$bterm getName]]
-            }
-        }
+        set fanout [fanout_ends $net]
         set next ""
-        foreach iterm [$net getITerms] {
+        foreach iterm [dict get $fanout ends] {
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SI" && ![info exists seen([$inst getName])]} {
                 set next [[$inst findITerm QN] getNet]
@@ -569,17 +687,13 @@ proc chain_length {net visited} {
                 incr length
                 break
             }
-            if {[is_buffer $inst] && [$iterm isInputSignal] && ![info exists seen([$inst getName])]} {
-                set seen([$inst getName]) 1
-                foreach other [$inst getITerms] {
-                    if {[$other isOutputSignal]} {
-                        set next [$other getNet]
-                    }
-                }
-                break
-            }
         }
-        if {$next eq "" || $next eq "NULL"} {
+        if {$next eq ""} {
+            set ends [lmap bterm [dict get $fanout ports] {$bterm getName}]
+            set scan_ports [lsearch -all -inline -glob $ends scan_out*]
+            return [list $length [lindex [concat $scan_ports $ends] 0]]
+        }
+        if {$next eq "NULL"} {
             return [list $length ""]
         }
         set net $next
@@ -614,23 +728,8 @@ if {$chains > 0 || $expected ne ""} {
     note "scan chains not stitched yet"
 }
 
-proc reaches {from to depth} {
-    if {$from eq $to} {
-        return 1
-    }
-    if {$depth == 0} {
-        return 0
-    }
-    foreach iterm [$from getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![is_buffer $inst]} continue
-        foreach other [$inst getITerms] {
-            if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [reaches [$other getNet] $to [expr {$depth - 1}]]} {
-                return 1
-            }
-        }
-    }
-    return 0
+proc reaches {from to} {
+    return [expr {[lsearch -exact [dict get [fanout_ends $from] nets] $to] >= 0}]
 }
 
 if {$level eq "top"} {
@@ -649,9 +748,9 @@ if {$level eq "top"} {
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$bterm getNet] eq "NULL"} {
                 set reached 0
             } elseif {[string match scan_in* $port]} {
-                set reached [reaches [$bterm getNet] [$iterm getNet] 10]
+                set reached [reaches [$bterm getNet] [$iterm getNet]]
             } else {
-                set reached [reaches [$iterm getNet] [$bterm getNet] 10]
+                set reached [reaches [$iterm getNet] [$bterm getNet]]
             }
             if {$reached} {
                 incr through
