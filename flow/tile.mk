@@ -12,8 +12,10 @@ TILE_ENV = TILE_OUT=$(TILE_DIR) TILE_SDC=$(TILE_SDC) TILE_RAM_LIB_DIR=$(TILE_RAM
 # usage: $(call run_tile_stage,SCRIPT,LOG,MORE ENVIRONMENT)
 define run_tile_stage
 	mkdir -p $(TILE_DIR)/logs
+	start=$$(date +%s); \
 	$(TILE_ENV) $(3) $(OPENROAD) -no_init -no_splash -exit $(1) > $(TILE_DIR)/logs/$(2).log 2>&1 \
-	  || { tail -20 $(TILE_DIR)/logs/$(2).log; exit 1; }
+	  || { tail -20 $(TILE_DIR)/logs/$(2).log; exit 1; }; \
+	echo "cgra_tile $(2) $$start $$(date +%s)" >> $(BUILD)/stage_times.txt
 endef
 
 .PHONY: tile-floorplan tile-pdn tile-scan tile-place tile-abstract
@@ -22,7 +24,7 @@ tile-floorplan: $(TILE_DIR)/2_floorplan.odb
 tile-pdn: $(TILE_DIR)/3_pdn.odb
 tile-scan: $(TILE_DIR)/4_scan.odb
 tile-place: $(TILE_DIR)/5_place.odb
-tile-abstract: $(TILE_DIR)/abstract/cgra_tile_slow.lib $(TILE_DIR)/abstract/cgra_tile_fast.lib
+tile-abstract: $(TILE_DIR)/abstract/cgra_tile_early_slow.lib $(TILE_DIR)/abstract/cgra_tile_early_fast.lib
 
 # stamps
 $(TILE_DIR)/floorplan.hash: FORCE
@@ -41,13 +43,20 @@ $(TILE_DIR)/abstract.hash: FORCE
 	@scripts/stamp $@ "" $(TILE_SETUP) flow/tile_abstract.tcl $(TILE_SDC)
 
 # sram views without power groups
-$(TILE_RAM_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib scripts/tile_ram_liberty.py
+# A view equal to the one before keeps its date, and its stamp takes that date.
+.SECONDARY: $(MACRO_NAMES:%=$(TILE_RAM_DIR)/%.hash)
+$(TILE_RAM_DIR)/%.hash: FORCE
+	@scripts/stamp $@ "" scripts/tile_ram_liberty.py $(KIT_LIB_DIR)/$*.lib
+
+$(TILE_RAM_DIR)/%.lib: $(TILE_RAM_DIR)/%.hash
 	mkdir -p $(@D)
-	python3 scripts/tile_ram_liberty.py $< $@
+	python3 scripts/tile_ram_liberty.py $(KIT_LIB_DIR)/$*.lib $@.new
+	if [ -f $@ ] && cmp -s $@.new $@; then rm $@.new; touch -r $@ $<; else mv $@.new $@; fi
 
 # stages
-# The floorplan also writes an early LEF (outline and signal pins) of its own;
-# the top reads only the abstract of the placed tile.
+# The floorplan also writes an early LEF (outline and signal pins) of its own,
+# and the placement stage an early abstract for trials; the top reads only the
+# routed tile's views.
 $(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/floorplan.hash $(TILE_DIR)/1_synth.v $(TILE_RAM_LIBS)
 	$(call run_tile_stage,flow/tile_floorplan.tcl,2_floorplan)
 
@@ -67,10 +76,10 @@ $(TILE_DIR)/abstract/cgra_tile.sdc: $(TILE_DIR)/abstract.hash
 	mkdir -p $(@D)
 	grep -v set_driving_cell $(TILE_SDC) > $@
 
-$(TILE_DIR)/abstract/cgra_tile_slow.lib: $(TILE_DIR)/5_place.odb $(TILE_DIR)/abstract/cgra_tile.sdc
+$(TILE_DIR)/abstract/cgra_tile_early_slow.lib: $(TILE_DIR)/5_place.odb $(TILE_DIR)/abstract/cgra_tile.sdc
 	$(call run_tile_stage,flow/tile_abstract.tcl,abstract_slow,TILE_CORNERS=slow TILE_SDC=$(TILE_DIR)/abstract/cgra_tile.sdc)
 
-$(TILE_DIR)/abstract/cgra_tile_fast.lib: $(TILE_DIR)/5_place.odb $(TILE_DIR)/abstract/cgra_tile.sdc
+$(TILE_DIR)/abstract/cgra_tile_early_fast.lib: $(TILE_DIR)/5_place.odb $(TILE_DIR)/abstract/cgra_tile.sdc
 	$(call run_tile_stage,flow/tile_abstract.tcl,abstract_fast,TILE_CORNERS=fast TILE_SDC=$(TILE_DIR)/abstract/cgra_tile.sdc)
 
 # floorplan and scan targets of the placed tile

@@ -223,5 +223,5 @@ foreach members $ordered {
 report_design_area
 write_db $out_dir/2_floorplan.odb
 # An early outline-and-pins view for a look at the floorplan. It has no
-# supply pins, so the top reads only the placed tile's abstract.
+# supply pins, so the top never reads it.
 write_abstract_lef -bloat_occupied_layers $out_dir/2_floorplan.lef

@@ -1,14 +1,15 @@
 OPENROAD ?= openroad
 
 TOP_DIR = $(BUILD)/cgra_top
-TILE_ABSTRACT = $(BUILD)/cgra_tile/abstract
 
 # inputs
+# The top reads the routed tile's own views from its floorplan on. The
+# placement stage's abstract (cgra_tile_early.lef) serves early trials only.
 export TOP_DIR
 export TOP_NETLIST = $(TOP_DIR)/1_synth.v
 export TOP_SDC = constraints/cgra_top.func.sdc
-export TILE_LEF = $(TILE_ABSTRACT)/cgra_tile.lef
-export TILE_LIB = $(TILE_ABSTRACT)/cgra_tile_slow.lib
+export TILE_LEF = $(BUILD)/cgra_tile/views/cgra_tile.lef
+export TILE_LIB = $(BUILD)/cgra_tile/views/cgra_tile_slow.lib
 
 # floorplan
 # The spine is 40 um, not the planned 30, because the top has 2.5 times the
@@ -68,38 +69,43 @@ top-grid-drop: $(TOP_DIR)/3_pdn_drop.rpt
 top-place: $(TOP_DIR)/5_place.odb $(TOP_DIR)/top_place.png
 
 # stamps
-$(TOP_DIR)/floorplan.hash: FORCE
+$(TOP_DIR)/floorplan.hash: FORCE | $(TILE_LEF)
 	@scripts/stamp $@ "$(TOP_FLOORPLAN_SETTINGS)" flow/top_floorplan.tcl $(TILE_LEF)
 
 $(TOP_DIR)/pdn.hash: FORCE
 	@scripts/stamp $@ "$(TOP_PDN_SETTINGS)" flow/top_pdn.tcl
 
-$(TOP_DIR)/drop.hash: FORCE
+$(TOP_DIR)/drop.hash: FORCE | $(TILE_LIB)
 	@scripts/stamp $@ "$(TOP_SUPPLY_V) $(TOP_TILE_POWER_MW) $(TOP_IR_SCALE)" flow/top_grid_drop.tcl $(TILE_LIB)
 
-$(TOP_DIR)/place.hash: FORCE
+$(TOP_DIR)/place.hash: FORCE | $(TILE_LIB)
 	@scripts/stamp $@ "$(TOP_PLACE_SETTINGS)" flow/top_place.tcl $(TOP_SDC) $(TILE_LIB)
 
 # stages
-# The top is floorplanned and placed on the placed tile's abstract (LEF and
-# slow timing view); from scan on it reads the routed tile's views.
-$(TILE_ABSTRACT)/cgra_tile.lef: $(TILE_ABSTRACT)/cgra_tile_slow.lib
-
 $(TOP_DIR)/2_floorplan.odb: $(TILE_LEF) $(TOP_DIR)/1_synth.v $(TOP_DIR)/floorplan.hash
-	NUM_THREADS=$(TOP_THREADS) $(OPENROAD) -exit -no_init -log $(TOP_DIR)/2_floorplan.log flow/top_floorplan.tcl
+	start=$$(date +%s); \
+	NUM_THREADS=$(TOP_THREADS) $(OPENROAD) -exit -no_init -log $(TOP_DIR)/2_floorplan.log flow/top_floorplan.tcl || exit 1; \
+	echo "cgra_top 2_floorplan $$start $$(date +%s)" >> $(BUILD)/stage_times.txt
 
 # The grid stage also writes bumps.toml, the bump list for the sign-off configuration.
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/pdn.hash $(TOP_DIR)/2_floorplan.odb
-	NUM_THREADS=$(TOP_THREADS) $(OPENROAD) -exit -no_init -log $(TOP_DIR)/3_pdn.log flow/top_pdn.tcl
+	start=$$(date +%s); \
+	NUM_THREADS=$(TOP_THREADS) $(OPENROAD) -exit -no_init -log $(TOP_DIR)/3_pdn.log flow/top_pdn.tcl || exit 1; \
+	echo "cgra_top 3_pdn $$start $$(date +%s)" >> $(BUILD)/stage_times.txt
 
 $(TOP_DIR)/3_pdn_drop.rpt: $(TILE_LIB) $(TOP_DIR)/3_pdn.odb $(TOP_DIR)/drop.hash
 	DROP_ODB=$(TOP_DIR)/3_pdn.odb DROP_REPORT=$@ \
 	  $(OPENROAD) -exit -no_init -log $(TOP_DIR)/3_pdn_drop.log flow/top_grid_drop.tcl
 
 $(TOP_DIR)/5_place.odb: $(TILE_LIB) $(TOP_DIR)/3_pdn.odb $(TOP_DIR)/place.hash
-	NUM_THREADS=$(TOP_THREADS) $(OPENROAD) -exit -no_init -log $(TOP_DIR)/5_place.log flow/top_place.tcl
+	start=$$(date +%s); \
+	NUM_THREADS=$(TOP_THREADS) $(OPENROAD) -exit -no_init -log $(TOP_DIR)/5_place.log flow/top_place.tcl || exit 1; \
+	echo "cgra_top 5_place $$start $$(date +%s)" >> $(BUILD)/stage_times.txt
 
-$(TOP_DIR)/top_place.png: $(TOP_DIR)/5_place.odb flow/top_image.tcl
+$(TOP_DIR)/image.hash: FORCE
+	@scripts/stamp $@ "" flow/top_image.tcl
+
+$(TOP_DIR)/top_place.png: $(TOP_DIR)/5_place.odb $(TOP_DIR)/image.hash
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$< IMAGE=$(abspath $@) \
 	  $(OPENROAD) -no_splash -gui -exit flow/top_image.tcl > $(TOP_DIR)/top_place_image.log 2>&1
 	test -s $@

@@ -7,12 +7,9 @@ synth = "build/cgra_top/1_synth.v"
 odb = "build/cgra_top/9_final.odb"
 gds = "build/cgra_top/9_final.gds"
 
-# The top is floorplanned and routed with the placed tile's abstract, whose pins
-# are those of the final tile's view; its blockages end 0.084 um lower and leave
-# out the SLVT implant layers.
 [[macro]]
 name = "cgra_tile"
-lef = "build/cgra_tile/abstract/cgra_tile.lef"
+lef = "build/cgra_tile/views/cgra_tile.lef"
 gds = "build/cgra_tile/9_final.gds"
 lib = { slow = "build/cgra_tile/views/cgra_tile_slow.lib", typical = "build/cgra_tile/views/cgra_tile_typical.lib", fast = "build/cgra_tile/views/cgra_tile_fast.lib" }
 
