@@ -15,14 +15,13 @@ TOP_BACK_SETUP = scripts/top_back_setup.tcl
 TOP_VIEW_DIR = $(TOP_DIR)/views
 TOP_MODELS = $(TILE_CORNERS_ALL:%=$(TOP_VIEW_DIR)/cgra_top_%.lib)
 
-.PHONY: top-scan top-cts top-groute top-route top-eco top-clock top-vt top-final top-views top-bumps top-check-bumps
+.PHONY: top-scan top-cts top-groute top-route top-eco top-vt top-final top-views top-bumps top-check-bumps
 
 top-scan: $(TOP_DIR)/6_scan.odb
 top-cts: $(TOP_DIR)/7_cts.odb
 top-groute: $(TOP_DIR)/8_groute.odb
 top-route: $(TOP_DIR)/8_route.odb
 top-eco: $(TOP_DIR)/8_eco.odb
-top-clock: $(TOP_DIR)/8_clock.odb
 top-vt: $(TOP_DIR)/8_vt.odb
 top-final: $(TOP_DIR)/9_final.gds $(TOP_DIR)/top_final.png
 top-views: $(TOP_VIEW_DIR)/cgra_top_slow.spef $(TOP_VIEW_DIR)/cgra_top.lef $(TOP_MODELS)
@@ -31,8 +30,10 @@ top-bumps: $(TOP_BUMPS)
 # usage: $(call run_top_stage,SCRIPT,LOG)
 define run_top_stage
 	mkdir -p $(TOP_DIR)/logs
+	start=$$(date +%s); \
 	NUM_THREADS=$(TOP_THREADS) $(OPENROAD) -exit -no_init -no_splash $(1) > $(TOP_DIR)/logs/$(2).log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/logs/$(2).log; exit 1; }
+	  || { tail -20 $(TOP_DIR)/logs/$(2).log; exit 1; }; \
+	echo "cgra_top $(2) $$start $$(date +%s)" >> $(BUILD)/stage_times.txt
 endef
 
 # stamps
@@ -42,8 +43,14 @@ $(TOP_DIR)/scan.hash: FORCE | $(TOP_TILE_VIEWS)
 	@scripts/stamp $@ "$(DONT_USE_CELLS)" $(TOP_BACK_SETUP) flow/top_scan.tcl scripts/top_back_scan_check.tcl \
 	  $(TOP_SDC) $(TOP_TILE_VIEWS)
 
+# clock leaf split in the tree stage: limit in ps at register pins at the slow
+# corner on the placement estimate, which read extracted leaves up to 10% low
+# (the specification's limit is 60 ps at TT)
+export TOP_TREE_SLEW_PS = 45
+
 $(TOP_DIR)/cts.hash: FORCE | $(TOP_TILE_VIEWS)
-	@scripts/stamp $@ "$(DONT_USE_CELLS)" $(TOP_BACK_SETUP) flow/top_cts.tcl scripts/top_back_balance.tcl scripts/top_back_report.tcl \
+	@scripts/stamp $@ "$(DONT_USE_CELLS) $(TOP_TREE_SLEW_PS)" $(TOP_BACK_SETUP) flow/top_cts.tcl scripts/top_back_balance.tcl \
+	  scripts/top_back_split.tcl scripts/top_back_report.tcl \
 	  $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 $(TOP_DIR)/groute.hash: FORCE | $(TOP_TILE_VIEWS)
@@ -58,22 +65,11 @@ $(TOP_DIR)/eco.hash: FORCE | $(TOP_TILE_VIEWS)
 	@scripts/stamp $@ "$(DONT_USE_CELLS)" $(TOP_BACK_SETUP) flow/top_extract.tcl flow/top_eco.tcl scripts/top_back_ports.tcl scripts/top_back_droute.tcl scripts/top_back_report.tcl \
 	  $(TOP_SDC) $(TOP_TILE_VIEWS)
 
-# clock split: clock slew limit in ps at register pins at the slow corner, on
-# the ECO database's own extracted parasitics (the specification's limit is 60 ps at TT)
-export TOP_CLOCK_SLEW_PS = 55
-export CLOCK_SPLIT_SPEF = $(TOP_DIR)/8_eco.spef
-export CLOCK_SPLIT_ODB = $(TOP_DIR)/8_clock.odb
-
-# Vt swap: setup margin in ps on the clock split database's own extracted parasitics
+# Vt swap: setup margin in ps on the ECO database's own extracted parasitics
 export TOP_VT_MARGIN = 15
-export VT_IN_ODB = $(TOP_DIR)/8_clock.odb
-export VT_SPEF = $(TOP_DIR)/8_clock.spef
+export VT_IN_ODB = $(TOP_DIR)/8_eco.odb
+export VT_SPEF = $(TOP_DIR)/8_eco.spef
 export VT_ODB = $(TOP_DIR)/8_vt.odb
-
-$(TOP_DIR)/clock.hash: FORCE | $(TOP_TILE_VIEWS)
-	@scripts/stamp $@ "$(DONT_USE_CELLS) $(TOP_CLOCK_SLEW_PS) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_BUDGET)" \
-	  $(TOP_BACK_SETUP) flow/top_extract.tcl flow/top_clock_split.tcl scripts/top_back_droute.tcl \
-	  scripts/top_back_report.tcl $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 $(TOP_DIR)/vt.hash: FORCE | $(TOP_TILE_VIEWS)
 	@scripts/stamp $@ "$(DONT_USE_CELLS) $(TOP_VT_MARGIN)" $(TOP_BACK_SETUP) flow/top_extract.tcl flow/top_vt.tcl \
@@ -84,7 +80,7 @@ $(TOP_DIR)/final.hash: FORCE
 	  scripts/top_back_scan_check.tcl $(TOP_TILE_LEF) $(TOP_TILE_GDS)
 
 $(TOP_DIR)/views.hash: FORCE | $(TOP_TILE_VIEWS)
-	@scripts/stamp $@ "" $(TOP_BACK_SETUP) flow/top_views.tcl scripts/top_back_report.tcl $(TOP_SDC) $(TOP_TILE_VIEWS)
+	@scripts/stamp $@ "" $(TOP_BACK_SETUP) flow/top_views.tcl flow/top_model.tcl scripts/top_back_report.tcl $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 # usage: $(call check_top_chains,DATABASE,LOG)
 define check_top_chains
@@ -117,20 +113,12 @@ $(TOP_DIR)/8_eco.odb: $(TOP_DIR)/8_route.odb $(TOP_DIR)/eco.hash
 	  || { tail -20 $(TOP_DIR)/logs/8_route_extract.log; exit 1; }
 	$(call run_top_stage,flow/top_eco.tcl,8_eco)
 
-# The clock split and the Vt swap each read the parasitics extracted from the
-# database before them.
-$(TOP_DIR)/8_clock.odb: $(TOP_DIR)/8_eco.odb $(TOP_DIR)/clock.hash
+# The Vt swap reads the parasitics extracted from the ECO's database.
+$(TOP_DIR)/8_vt.odb: $(TOP_DIR)/8_eco.odb $(TOP_DIR)/vt.hash
 	mkdir -p $(TOP_DIR)/logs
-	EXTRACT_ODB=$(TOP_DIR)/8_eco.odb EXTRACT_SPEF=$(CLOCK_SPLIT_SPEF) \
+	EXTRACT_ODB=$(TOP_DIR)/8_eco.odb EXTRACT_SPEF=$(VT_SPEF) \
 	  $(OPENROAD) -exit -no_init -no_splash flow/top_extract.tcl > $(TOP_DIR)/logs/8_eco_extract.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/8_eco_extract.log; exit 1; }
-	$(call run_top_stage,flow/top_clock_split.tcl,8_clock)
-
-$(TOP_DIR)/8_vt.odb: $(TOP_DIR)/8_clock.odb $(TOP_DIR)/vt.hash
-	mkdir -p $(TOP_DIR)/logs
-	EXTRACT_ODB=$(TOP_DIR)/8_clock.odb EXTRACT_SPEF=$(VT_SPEF) \
-	  $(OPENROAD) -exit -no_init -no_splash flow/top_extract.tcl > $(TOP_DIR)/logs/8_clock_extract.log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/logs/8_clock_extract.log; exit 1; }
 	$(call run_top_stage,flow/top_vt.tcl,8_vt)
 
 $(TOP_DIR)/9_final.odb: $(TOP_DIR)/8_vt.odb $(TOP_DIR)/final.hash
@@ -139,7 +127,7 @@ $(TOP_DIR)/9_final.odb: $(TOP_DIR)/8_vt.odb $(TOP_DIR)/final.hash
 
 $(TOP_DIR)/9_final.gds $(TOP_DIR)/9_final.v $(TOP_DIR)/9_final.def: $(TOP_DIR)/9_final.odb
 
-$(TOP_DIR)/top_final.png: $(TOP_DIR)/9_final.odb flow/top_image.tcl
+$(TOP_DIR)/top_final.png: $(TOP_DIR)/9_final.odb $(TOP_DIR)/image.hash
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$< IMAGE=$(abspath $@) IMAGE_WIRES=1 \
 	  $(OPENROAD) -no_splash -gui -exit flow/top_image.tcl > $(TOP_DIR)/logs/top_final_image.log 2>&1
 	test -s $@
@@ -156,7 +144,7 @@ $(TOP_VIEW_DIR)/cgra_top.sdc: $(TOP_DIR)/views.hash
 	mkdir -p $(@D)
 	grep -v set_driving_cell $(TOP_SDC) > $@
 
-$(TOP_VIEW_DIR)/cgra_top_%.lib: $(TOP_VIEW_DIR)/cgra_top_slow.spef $(TOP_VIEW_DIR)/cgra_top.sdc flow/top_model.tcl
+$(TOP_VIEW_DIR)/cgra_top_%.lib: $(TOP_VIEW_DIR)/cgra_top_slow.spef $(TOP_VIEW_DIR)/cgra_top.sdc
 	TOP_VIEW_CORNER=$* $(OPENROAD) -exit -no_init -no_splash flow/top_model.tcl > $(TOP_DIR)/logs/model_$*.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/model_$*.log; exit 1; }
 

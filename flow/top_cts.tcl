@@ -157,6 +157,15 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 source scripts/top_back_balance.tcl
 
+# leaf split
+# The tree builder gave hclk no leaf level (its third level drove up to 15
+# registers across 71 um) and left some clk leaves 77 um wide, 93 and 69 ps at
+# the slow corner once extracted (top-clock-1), over the specification's
+# limit. Such leaves get a second driver here, before routing, at a limit
+# below the extracted figure by the placement estimate's shortfall.
+source scripts/top_back_split.tcl
+split_clock_leaves $::env(TOP_TREE_SLEW_PS) 3
+
 # balancing
 # The registers of every clock gate, and the ungated registers of each column,
 # are delayed to the median gate of their column. Each column is then delayed

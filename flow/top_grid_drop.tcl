@@ -3,7 +3,7 @@ set_thread_count $::env(NUM_THREADS)
 read_db $::env(DROP_ODB)
 
 # typical corner, as the sign-off drop check
-foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_*.lib*] {
+foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_*.lib*]] {
     read_liberty $lib
 }
 read_liberty $::env(TILE_LIB)

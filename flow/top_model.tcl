@@ -9,9 +9,9 @@ suppress_message STA 1212
 # timing views
 # One corner a session, so the model gets this corner's delays and not the
 # slowest ones loaded.
-foreach flavor {LVT SLVT} {
+foreach flavor {LVT SLVT RVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${process}_nldm_2*.lib*] 0]
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${process}_nldm_2*.lib*]] 0]
   }
 }
 read_liberty $::env(TOP_TILE_VIEW_DIR)/cgra_tile_$corner.lib

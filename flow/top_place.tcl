@@ -6,7 +6,7 @@ read_db $out/3_pdn.odb
 # slow corner, LVT with SLVT for repair
 foreach vt {LVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]] 0]
     }
 }
 read_liberty $::env(TILE_LIB)

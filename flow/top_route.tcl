@@ -103,9 +103,12 @@ proc repair_round {round setup_margin hold_margin} {
       tap arrivals [lmap t [tap_arrivals $corner] {picoseconds $t}] ps"
   }
 }
-repair_round 1 10 5
+# Setup is repaired 35 ps inside the period because extraction of the routed
+# top read the egress arbiter's paths 30 ps below this estimate (top-route-8),
+# and the Vt stage then had 73 swaps to make.
+repair_round 1 35 5
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-  repair_round 2 15 5
+  repair_round 2 40 5
 }
 
 # port buffers

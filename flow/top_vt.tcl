@@ -2,8 +2,8 @@
 # The ECO stage times the nets that it routes again on estimated wires, so the
 # routed ECO database, extracted again, can miss setup where the ECO's own
 # estimate met it: top-eco-3 read +3.1 ps, and sign-off -10.3 ps at
-# u_egress/arb_data[25] (top-signoff-4). This stage reads the routed database
-# of the clock split (after the ECO) with the parasitics extracted from it, and
+# u_egress/arb_data[25] (top-signoff-4). This stage reads the ECO's routed
+# database with the parasitics extracted from it, and
 # changes masters only between twins of the same footprint and pins (checked
 # for every swap), so no wire changes and nothing is routed again:
 # - setup: the LVT cells of the data paths under the margin go to SLVT; clock
@@ -172,21 +172,14 @@ puts [format "vt: %d clock drivers swapped, port registers within %.1f ps of the
   $clock_swaps $worst_port $port_limit_ps]
 
 # hold by slower twins
-# The clock split's second drivers can reach their registers later than the
-# first driver reaches the others (top-clock-1: 28 ps later on an hclk leaf, so
-# a register-to-register path of the AHB-Lite slave missed hold by 1.1 ps at the
+# A clock leaf's second driver can reach its registers later than the first
+# driver reaches the others (top-clock-1: 28 ps later on an hclk leaf, so a
+# register-to-register path of the AHB-Lite slave missed hold by 1.1 ps at the
 # fast corner). On each path under zero hold slack at either corner, the launch
 # register and the cells of its data path are swapped from LVT to their RVT
 # twins, which are slower and have the same footprint, as long as setup keeps
 # its margin.
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-foreach corner $corners {
-  set process [dict get {slow SS fast FF} $corner]
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty -corner $corner \
-      [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_RVT_${process}_nldm_2*.lib*]] 0]
-  }
-}
 proc hold_ps {} {
   return [expr {1e12 * min([sta::worst_slack_scene [sta::find_scene slow] min], \
     [sta::worst_slack_scene [sta::find_scene fast] min])}]

@@ -17,7 +17,7 @@ if {![file exists $database]} {
 set process [dict get {slow SS typical TT fast FF} $corner]
 foreach flavor {LVT SLVT} {
   foreach group {AO OA SIMPLE INVBUF} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${process}_nldm_2*.lib.gz] 0]
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${process}_nldm_2*.lib.gz]] 0]
   }
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib
 }

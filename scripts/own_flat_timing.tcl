@@ -27,9 +27,9 @@ if {$missing} {
 # while SE is held at 1, so in shift mode no gated register would be clocked. The
 # run-time copy of the sequential library drops that condition.
 set process [dict get {slow SS fast FF} $corner]
-foreach flavor {LVT SLVT} {
+foreach flavor {LVT SLVT RVT} {
   foreach group {AO OA SIMPLE INVBUF} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${process}_nldm_2*.lib.gz] 0]
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${process}_nldm_2*.lib.gz]] 0]
   }
   set source [open $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib]
   set text [read $source]

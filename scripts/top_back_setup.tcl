@@ -7,14 +7,16 @@ suppress_message STA 1212
 # timing views
 # The tile is read from its own view of each corner. Until the tile's back end
 # has written them, TOP_TILE_VIEW_DIR points at stand-in views.
+# RVT is read so that the Vt stage's hold swaps are timed in every later
+# stage; repair never picks it.
 set corners {slow fast}
 define_corners {*}$corners
 foreach corner $corners {
   set process [dict get {slow SS fast FF} $corner]
-  foreach flavor {LVT SLVT} {
+  foreach flavor {LVT SLVT RVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
       read_liberty -corner $corner \
-        [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${process}_nldm_2*.lib*] 0]
+        [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${process}_nldm_2*.lib*]] 0]
     }
   }
   read_liberty -corner $corner $::env(TOP_TILE_VIEW_DIR)/cgra_tile_$corner.lib
@@ -30,7 +32,7 @@ proc load_checkpoint {odb} {
   unset_case_analysis [get_ports scan_en]
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer M5
-  foreach pattern $::dont_use_cells {
+  foreach pattern [concat $::dont_use_cells *_ASAP7_75t_R] {
     set_dont_use [get_lib_cells -quiet */$pattern]
   }
 }
