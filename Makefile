@@ -127,6 +127,7 @@ $(BUILD)/cgra_top/sdc_shift.log: $(BUILD)/cgra_top/1_synth.v $(BUILD)/cgra_tile/
 -include flow/top.mk
 -include flow/tile_back.mk
 -include flow/top_back.mk
+-include flow/handoff.mk
 -include flow/own.mk
 
 # continuous integration: sources, flow through the tile's placement, early sign-off
@@ -135,11 +136,58 @@ ci:
 	SIGNOFF_RTL_CHECKS=lock,design,bench,coverage,mutants scripts/ci.sh
 
 # every level to GDS, then sign-off and the project's own checks
-.PHONY: signoff
+# The tile's sign-off runs beside the top's flow. A sign-off run that passed is
+# kept until the committed files or its level's products change, so that a
+# second make signoff resumes where the first one stopped.
+SIGNOFF_THREADS ?= 4
+SIGNOFF_TILE_PRODUCTS = $(TILE_DIR)/9_final.odb $(TILE_DIR)/9_final.gds $(TILE_DIR)/9_final.v $(TILE_VIEWS) \
+  $(TILE_DIR)/scan_sim.log
+SIGNOFF_TOP_PRODUCTS = $(TOP_DIR)/9_final.odb $(TOP_DIR)/9_final.gds $(TOP_DIR)/9_final.v $(TILE_VIEWS) \
+  $(TILE_DIR)/9_final.gds
+
+.PHONY: signoff signoff-tile signoff-top
 signoff:
-	$(MAKE) tile-final tile-views tile-scan-sim top-final top-views handoff
+	$(MAKE) -j 4 signoff-tile top-final top-views
 	status=0; \
-	signoff run signoff/cgra_tile.toml -j $(NUM_THREADS) || status=1; \
-	signoff run signoff/cgra_top.toml -j $(NUM_THREADS) || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) handoff || status=1; \
+	for level in cgra_tile cgra_top; do \
+	  if [ -f $(SIGNOFF_DIR)/$$level.pass ]; then echo "signoff: $$level passed"; \
+	  else echo "signoff: $$level did not pass, see $(SIGNOFF_DIR)/$$level.log"; status=1; fi; \
+	done; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+# usage: $(call signoff_stamp,LEVEL,PRODUCTS)
+define signoff_stamp
+	@mkdir -p $(SIGNOFF_DIR)
+	@scripts/stamp $@ "" $$(git ls-files) $(2)
+endef
+
+# usage: $(call run_signoff,LEVEL)
+# The pass file is written only on SIGNOFF PASS; any other end leaves the run to
+# be made again.
+define run_signoff
+	rm -f $(SIGNOFF_DIR)/$(1).pass
+	start=$$(date +%s); \
+	if signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1; then \
+	  cp $< $(SIGNOFF_DIR)/$(1).pass; \
+	fi; \
+	echo "$(1) signoff $$start $$(date +%s)" >> $(BUILD)/stage_times.txt; \
+	tail -3 $(SIGNOFF_DIR)/$(1).log
+endef
+
+$(SIGNOFF_DIR)/cgra_tile.hash: FORCE | $(SIGNOFF_TILE_PRODUCTS)
+	$(call signoff_stamp,cgra_tile,$(SIGNOFF_TILE_PRODUCTS))
+
+$(SIGNOFF_DIR)/cgra_top.hash: FORCE | $(SIGNOFF_TOP_PRODUCTS)
+	$(call signoff_stamp,cgra_top,$(SIGNOFF_TOP_PRODUCTS))
+
+$(SIGNOFF_DIR)/cgra_tile.pass: $(SIGNOFF_DIR)/cgra_tile.hash
+	$(call run_signoff,cgra_tile)
+
+$(SIGNOFF_DIR)/cgra_top.pass: $(SIGNOFF_DIR)/cgra_top.hash
+	$(call run_signoff,cgra_top)
+
+signoff-tile: $(SIGNOFF_DIR)/cgra_tile.pass
+signoff-top: $(SIGNOFF_DIR)/cgra_top.pass

@@ -150,32 +150,6 @@ $(TOP_VIEW_DIR)/cgra_top_%.lib: $(TOP_VIEW_DIR)/cgra_top_slow.spef $(TOP_VIEW_DI
 
 $(TOP_VIEW_DIR)/cgra_top.lef: $(TOP_VIEW_DIR)/cgra_top_slow.lib
 
-# hand-off
-# GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of each level.
-HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_TILE = $(TILE_DIR)/9_final.gds $(TILE_VIEWS) $(TILE_DIR)/9_final.v \
-  $(TILE_CORNERS_ALL:%=$(TILE_VIEW_DIR)/cgra_tile_%.spef) $(TILE_SDC) constraints/cgra_tile.shift.sdc
-HANDOFF_TOP = $(TOP_DIR)/9_final.gds $(TOP_VIEW_DIR)/cgra_top.lef $(TOP_MODELS) $(TOP_VIEW_DIR)/cgra_top.v \
-  $(TOP_VIEW_DIR)/cgra_top_slow.spef $(TOP_VIEW_DIR)/cgra_top_fast.spef $(TOP_SDC) constraints/cgra_top.shift.sdc
-
-.PHONY: handoff handoff-tile handoff-top
-handoff: handoff-tile handoff-top
-
-handoff-tile: $(HANDOFF_TILE)
-	rm -rf $(HANDOFF_DIR)/cgra_tile
-	mkdir -p $(HANDOFF_DIR)/cgra_tile
-	cp $(HANDOFF_TILE) $(HANDOFF_DIR)/cgra_tile/
-	mv $(HANDOFF_DIR)/cgra_tile/9_final.gds $(HANDOFF_DIR)/cgra_tile/cgra_tile.gds
-	mv $(HANDOFF_DIR)/cgra_tile/9_final.v $(HANDOFF_DIR)/cgra_tile/cgra_tile.v
-	ls -l $(HANDOFF_DIR)/cgra_tile
-
-handoff-top: $(HANDOFF_TOP)
-	rm -rf $(HANDOFF_DIR)/cgra_top
-	mkdir -p $(HANDOFF_DIR)/cgra_top
-	cp $(HANDOFF_TOP) $(HANDOFF_DIR)/cgra_top/
-	mv $(HANDOFF_DIR)/cgra_top/9_final.gds $(HANDOFF_DIR)/cgra_top/cgra_top.gds
-	ls -l $(HANDOFF_DIR)/cgra_top
-
 # bump list
 # The sign-off configuration includes a committed copy, which must equal the
 # list that the grid stage writes from the database.
