@@ -96,3 +96,51 @@ top's detailed route, 68.7 minutes::
 Its figures are those of tile-final-4: setup +0.501 ps at SS, hold +9.472 ps at FF, 19.556 mW, drop 0.326%, wire
 219,879 um, 10,860 timed endpoints, 25,586 synthesized cells, mutants 93.3% (control 100%), lines 99.8% and
 branches 98.9%; its record check compared them with ``runs/signoff.csv`` and passed (15 of 15 items).
+
+Two builds of the top on one machine
+------------------------------------
+
+To find where rebuild-1 parted from the earlier build, the top was built a second time (run detB) from a clean
+checkout of commit 3ba8cce, whose flow files are those of rebuild-1, into a build folder of its own on the same
+machine, with the same tile (a copy of rebuild-1's) and the pinned 12 threads, beside other runs. Each stage's
+output was compared with rebuild-1's byte for byte (``cmp``; an OpenROAD database holds no date), and where two
+databases differed, their DEF files, less the date line, with ``diff``.
+
+.. list-table:: Stage outputs, detB against rebuild-1
+   :header-rows: 1
+
+   * - Stage output
+     - Same
+   * - ``1_synth.v``
+     - yes
+   * - ``2_floorplan.odb``, ``3_pdn.odb``, bump list
+     - yes
+   * - ``5_place.odb``
+     - no: one line of the DEF, the orientation of one flop
+   * - ``6_scan.odb``, scan chain list
+     - yes
+   * - ``7_cts.odb``
+     - yes
+   * - ``8_groute.odb``
+     - yes, 650,480 um of wire
+
+The one difference is the orientation that ``optimize_mirroring`` gave a single flop at the end of placement::
+
+   <     - u_egress/g_fifo\[5\].u_fifo/g_entry\[1\].word\[6\]$_DFF_P_ DFFHQNx1_ASAP7_75t_L + PLACED ( 185652 138240 ) FN ;
+   >     - u_egress/g_fifo\[5\].u_fifo/g_entry\[1\].word\[6\]$_DFF_P_ DFFHQNx1_ASAP7_75t_L + PLACED ( 185652 138240 ) N ;
+
+The step chose differently in the two runs from the same input. A tie of equal wire length, settled in an order
+that changes from run to run, is the likely reason; it was not traced inside the tool. The scan stage replaces that flop by its scan twin and places it again, and
+every later database is the same. The tile's stages from floorplan to clock tree, built a third time for the runs
+below, gave databases equal to rebuild-1's byte for byte.
+
+A stage that reads the machine's processor count would differ on another machine even at the pinned thread count.
+The global route stage was therefore run once more from the same clock tree database with the process held to 6 of
+the 15 processors (``taskset -c 0-5``, run detC). Its database equals rebuild-1's.
+
+So on one machine the top repeats exactly through global route, and the tool's one run-to-run choice, the
+mirroring tie, does not reach past the scan stage. The 14 um against the earlier machine's build must then come
+from something that differs between the machines other than the processor count, such as a numerical path that
+depends on the processor's instruction set. The earlier machine's databases are gone, so the stage where the two
+builds parted cannot be found, and no fix can be tried against it. Whether the detailed router's first pass
+repeats its 13,937 markers from the same global route was run separately (below).

@@ -163,3 +163,58 @@ Run top-cts-3 builds the tree on top-place-4 with the same stand-in views (4 thr
 The tile clock pins are reached at 272.4 to 273.6 ps (slow), so with the tile's 267.9 ps of insertion its registers
 sit near the top's mean. hclk has 148.3 ps of latency and 3.3 ps of skew at the slow corner. The top then has 38,412
 cells, 0.7% SLVT, and its spine rows are 55.0% full.
+
+Leaf split in the tree stage (trial ctsA)
+-----------------------------------------
+
+The clock split stage after the ECO (top-clock-1) put a second driver on nine clock leaves that extraction found over
+55 ps at the slow corner, and routed them again for 97 minutes. The leaves were over the limit as the tree builder
+made them. For hclk, with 101 sinks in a strip of 182 x 10 um, the builder stopped its H-tree at 15 sinks a branch
+and made no leaf level (``Leaf buffers 0``), so its third level drove up to 15 registers across 78 um. A second
+``clock_tree_synthesis`` call for hclk alone with smaller clusters stopped with ``CTS-0065`` (normalized values in
+the LUT out of range) in the characterization, so per-clock builder settings could not be used.
+
+The tree stage now splits such leaves itself (``scripts/top_back_split.tcl``), before the balancing: each clock net
+whose register pins exceed 45 ps at the slow corner on the placement estimate gets a second driver of the same
+master on the same input net, which takes the half of the sinks on the far side of the net's longer extent. The
+placement estimate read the worst leaves 5 to 10% below extraction (87.1 ps for ``clknet_3_1_0_hclk``, which
+extraction had put at 93.0 ps), hence 45 ps for the flow's 55. Trial ctsA ran the stage on rebuild-1's scan
+database (4 threads), then the global route stage of the same commit on its result:
+
+.. list-table:: Clock tree and global route, rebuild-1 against ctsA
+   :header-rows: 1
+
+   * - Figure
+     - rebuild-1
+     - ctsA
+   * - second drivers
+     - none
+     - 21 (four on hclk), in two rounds
+   * - worst register clock pin slew, slow, after the tree (placement estimate)
+     - 87.1 ps
+     - 45.4 ps
+   * - hclk skew, slow and fast
+     - 21.9, 22.4 ps
+     - 15.0, 11.5 ps
+   * - setup and hold after the tree, slow
+     - +10.9, -2.2 ps
+     - +9.5, -2.2 ps
+   * - worst register clock pin slew, slow, at global route
+     - 114.0 ps
+     - 53.2 ps
+   * - setup after the global route's repair, slow
+     - +7.0 ps (margin 10 ps)
+     - +30.2 ps (margin 35 ps)
+   * - hold after the global route's repair, slow and fast
+     - +5.0, +5.0 ps
+     - +5.1, +5.0 ps
+   * - cells, SLVT, spine rows
+     - 39,869, 0.6%, 40.5%
+     - 39,894, 0.6%, 40.5%
+   * - wire, overflow
+     - 650,480 um, none
+     - 650,285 um, none
+
+The global route stage of ctsA also repairs setup 35 ps inside the period, the loss that extraction showed on the
+egress arbiter's paths in top-route-8. One round reached +30.2 ps with no second round. Whether the extracted leaves
+stay under 55 ps, and whether the extracted setup stays positive, will be read on the routed top.

@@ -1,0 +1,111 @@
+Hand-off set and its checks
+===========================
+
+``make handoff`` now copies each level's set from its signed-off database and views into
+``$(BUILD)/handoff/<level>``, checks the views against their sources, and writes and prints ``manifest.sha256``
+only when every check of the level has passed (``flow/handoff.mk``, ``scripts/handoff_*``). It builds nothing: a
+missing product fails the level and names the file. Both halves always run; ``make handoff`` fails if either fails.
+
+Run handoff-1 used a copy of the tile's products of rebuild-1 (``cp -a`` of ``build/cgra_tile``) in a scratch build
+folder named by ``BUILD``. The checkout was at 8da7793, with the hand-off files
+of commit 7068a5c. Checks ran with 4 threads.
+
+Dry runs
+--------
+
+``make BUILD=SCRATCH -n handoff`` prints the hand-off's own commands only, and
+``make ... -q handoff-tile`` exits 1 without running anything (the target is phony). Neither names a stamp or a
+stage. The hand-off targets have no prerequisites, so no flow stage can start from them.
+
+The copy's flow stamps were not current for the checkout (the tile's route, ECO and abstract scripts had changed),
+so no flow target was made there.
+
+Commands
+--------
+
+::
+
+   make BUILD=SCRATCH handoff          # 3 min 25 s
+   make BUILD=SCRATCH handoff-top
+
+.. list-table:: Checks on the tile's set
+   :header-rows: 1
+
+   * - Check
+     - Compares
+     - Result
+   * - LEF
+     - ``cgra_tile.lef``, read with the kit's technology LEF into a database of its own, against ``cgra_tile.odb``:
+       SIZE and origin against the die, and every pin's name, direction, use, layers and shapes
+     - pass, 405 pins, 108.432 x 129.600 um
+   * - Liberty, each corner
+     - five arcs (largest and smallest setup, largest hold, largest and smallest clock-to-output), rise and fall,
+       against sta on ``cgra_tile.v`` with the corner's SPEF and the functional constraints without
+       ``set_driving_cell``, derates set aside as ``write_timing_model`` does; clock-to-output at the port's total
+       load under the constraints; 2 ps or 1%
+     - fail at every corner: setup and hold within 0.01 ps, clock-to-output 6.9 to 28.5 ps above sta
+   * - SDC, both modes
+     - ``cgra_tile.func.sdc`` and ``cgra_tile.shift.sdc`` read by sta on ``cgra_tile.v``, with ideal clocks and
+       after the tree; any warning or error fails
+     - pass, 4 of 4
+   * - copies
+     - each file against its source with ``cmp``
+     - pass, 12 files
+
+The tile's set therefore has no manifest. The clock-to-output arcs carry the constraints' 5 fF output load. The views
+are written from a copy of the constraints that still holds ``set_load``, and the table's value at the port's bare
+net load equals sta with the 5 fF: 422.59 ps for ``scan_out[1]`` at the slow corner. The top then adds its own load
+on top of it, which overstates the tile's outputs by 7 to 28 ps and so understates hold at the top. In scratch
+sessions the same tile's models written without ``set_load`` agreed within 1.11 ps at every corner, and the whole
+tile hand-off passed on them with its manifest printed (8 of 8 checks in a second scratch
+build folder, its manifest verified with ``sha256sum -c``). The views themselves need to
+be written again.
+
+A slow view written by a draft of the tile's view script that keeps the derates and adds early clock-to-output arcs,
+in a scratch folder, passed with its checks timed with the derates and its early clock-to-output arcs compared with the earliest
+arrival (within 0.66 ps). With those views ``HANDOFF_DERATED_CHECKS_cgra_tile`` in ``flow/handoff.mk`` must be set
+to 1.
+
+The top's half fails as expected, since its final products do not exist yet::
+
+   handoff: cgra_top: missing SCRATCH/cgra_top/9_final.gds
+   handoff: cgra_top: missing SCRATCH/cgra_top/9_final.odb
+   handoff: cgra_top: missing SCRATCH/cgra_top/views/cgra_top.v
+   handoff: cgra_top: missing SCRATCH/cgra_top/views/cgra_top.lef
+   handoff: cgra_top: missing SCRATCH/cgra_top/views/cgra_top_slow.lib
+   handoff: cgra_top: missing SCRATCH/cgra_top/views/cgra_top_fast.lib
+   handoff: cgra_top: missing SCRATCH/cgra_top/views/cgra_top_typical.lib
+   handoff: cgra_top: missing SCRATCH/cgra_top/views/cgra_top_slow.spef
+   handoff: cgra_top: missing SCRATCH/cgra_top/views/cgra_top_fast.spef
+   handoff: cgra_top FAIL, 9 files missing, nothing copied
+
+Bad inputs
+~---------
+
+Each check was run once on a damaged copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - LEF with ``agc_data[0]`` renamed ``agc_dat[0]``
+     - FAIL: ``pin agc_data[0] of the database is not in the LEF``, ``pin agc_dat[0] of the LEF is not in the
+       database``
+   * - slow Liberty of the trial with the rise setup of ``cfg_wdata[29]`` moved from -56.18 to -46.18 ps
+     - FAIL: that value 10.00 ps from sta, the other 9 values within 0.32 ps
+   * - functional SDC with ``start`` typed ``strat`` in both of its ``set_input_delay`` lines
+     - FAIL: ``Warning 366 ... port 'strat' not found`` twice
+   * - ``openroad`` and ``sta`` not found, a truncated Liberty, a Liberty line without its colon
+     - FAIL each, with the reason (exit 127, file ends inside a statement, line 172 cannot be read)
+
+Not checked
+~~---------
+
+* The GDS, the SPEF and the netlist are compared with their sources byte for byte only. The netlist and SPEF are
+  read by sta in the Liberty check, the database by openroad in the LEF check, and the GDS by no tool.
+* The top's half has not run past its file check; its LEF, Liberty and SDC checks are untried on a real top.
+* The tile's ``cgra_tile.v`` keeps its fill and taps, 45,943 instances of 22 masters that sta links as black boxes,
+  because the finish removes fill by library cell and fill has none.
+* Both SDC files source ``/opt/signoff/sdc.tcl`` and cannot be read without it.
+* Shift mode has no timing model; its SDC is only read back.
