@@ -140,14 +140,13 @@ ci:
 # kept until the committed files or its level's products change, so that a
 # second make signoff resumes where the first one stopped.
 SIGNOFF_THREADS ?= 4
-SIGNOFF_TILE_PRODUCTS = $(TILE_DIR)/9_final.odb $(TILE_DIR)/9_final.gds $(TILE_DIR)/9_final.v $(TILE_VIEWS) \
-  $(TILE_DIR)/scan_sim.log
-SIGNOFF_TOP_PRODUCTS = $(TOP_DIR)/9_final.odb $(TOP_DIR)/9_final.gds $(TOP_DIR)/9_final.v $(TILE_VIEWS) \
-  $(TILE_DIR)/9_final.gds
+SIGNOFF_TILE_PRODUCTS = $(TILE_DIR)/1_synth.v $(TILE_DIR)/9_final.odb $(TILE_DIR)/9_final.gds $(TILE_RAM_LIBS)
+SIGNOFF_TOP_PRODUCTS = $(TOP_DIR)/1_synth.v $(TOP_DIR)/9_final.odb $(TOP_DIR)/9_final.gds $(TILE_VIEWS) \
+  $(TILE_DIR)/9_final.gds $(TILE_RAM_LIBS)
 
 .PHONY: signoff signoff-tile signoff-top
 signoff:
-	$(MAKE) -j 4 signoff-tile top-final top-views
+	$(MAKE) -j 4 signoff-tile tile-scan-sim top-final top-views
 	status=0; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) handoff || status=1; \

@@ -1,15 +1,17 @@
 # ECO on the routed tile.
 # Reads the routed database with the parasitics extracted from it, repairs
 # setup and hold where either fails at a corner, destroys the wires of every
-# net whose pins were added, removed, moved or resized, and routes again.
-# Markers left by the router of the route stage are repaired by the same
-# detailed route. The stage fails if any marker is left.
+# net whose pins were added, removed, moved or resized, and routes those nets
+# again. Markers left by the router of the route stage are repaired by the
+# same detailed route. The stage fails if any marker is left.
 source [file join [file dirname [info script]] tile_setup.tcl]
 source scripts/tile_back_report.tcl
 
 set ::clock_tree_built 1
 load_checkpoint $out_dir/8_route.odb
 set block [ord::get_db_block]
+# wires that repair adds are estimated; the routed ones come from the SPEF
+set_tile_rc
 unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use_cells
 file mkdir $out_dir/reports
@@ -30,6 +32,12 @@ set loads [sta::max_capacitance_violation_count]
 puts [format "eco: routed tile, setup %.1f ps, hold %.1f ps, %d markers" \
   [expr {1e12 * $setup}] [expr {1e12 * $hold}] $markers]
 puts "eco: $slews slew and $loads capacitance violations"
+
+proc destroy_wire {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # pins of every signal net, by instance, pin, master and place
 proc net_signatures {block} {
@@ -100,28 +108,44 @@ if {$setup < 0 || $hold < 0 || $slews > 0 || $loads > 0} {
   detailed_placement
   check_placement -verbose
   set after [net_signatures $block]
-  # Routing only the touched nets again stopped with DRT-1231 (a pin without
-  # access point) on an untouched net (tile-eco-1), so every signal wire is
-  # removed and the whole design is routed again on the updated guides.
-  set changed 0
+  set changed {}
   dict for {name pins} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      incr changed
-    }
-  }
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+      lappend changed $name
+      destroy_wire [$block findNet $name]
     }
   }
   global_route -end_incremental
-  puts "eco: $changed nets changed, every net routed again"
+  puts "eco: [llength $changed] nets changed and routed again"
   set edited 1
 }
 
+# detailed route
+# The router keeps every net that still has its wires and routes the rest.
+# It can stop with DRT-1231 on a pin whose access the old wires of an
+# untouched net have taken (tile-eco-1); the wires of every net on that cell
+# are then removed too and the router runs again.
 if {$edited || $markers > 0} {
-  file delete -force $out_dir/reports/8_eco_drc.rpt
-  detailed_route -output_drc $out_dir/reports/8_eco_drc.rpt -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    file delete -force $out_dir/reports/8_eco_drc.rpt
+    if {![catch {detailed_route -output_drc $out_dir/reports/8_eco_drc.rpt -verbose 1} message]} {
+      break
+    }
+    if {$attempt >= 4 || !([regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> name]
+        || [regexp {No access point for (\S+)/[^/\s]+} $message -> name])} {
+      error "eco: detailed route stopped: $message"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: detailed route stopped on $name, which is not in the design: $message"
+    }
+    puts "eco: no access point on $name, its nets are routed again"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        destroy_wire [$iterm getNet]
+      }
+    }
+  }
   set markers 0
   if {[file exists $out_dir/reports/8_eco_drc.rpt]} {
     set markers [regexp -all -line {^violation type} [exec cat $out_dir/reports/8_eco_drc.rpt]]

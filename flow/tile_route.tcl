@@ -29,11 +29,14 @@ report_worst_slack -min
 # The clock was estimated on M5 for the tree, and the routed estimate moves
 # its latencies by up to 40 ps, so hold and setup are repaired again here.
 # A round of hold buffers and legalization can undo a few ps of setup, so
-# the round repeats while either check still fails.
+# the round repeats while either check still fails. Slew and capacitance are
+# repaired 10% inside their limits, because extraction read shift_result[19]
+# 2.3% over the slew limit where the global route's estimate had it under
+# (tile-final-3), and the ECO would otherwise route for that one driver.
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 62
   set_dont_use $slvt_cells
   repair_timing -hold -hold_margin 10 -max_utilization 62
