@@ -142,5 +142,16 @@ So on one machine the top repeats exactly through global route, and the tool's o
 mirroring tie, does not reach past the scan stage. The 14 um against the earlier machine's build must then come
 from something that differs between the machines other than the processor count, such as a numerical path that
 depends on the processor's instruction set. The earlier machine's databases are gone, so the stage where the two
-builds parted cannot be found, and no fix can be tried against it. Whether the detailed router's first pass
-repeats its 13,937 markers from the same global route was run separately (below).
+builds parted cannot be found, and no fix can be tried against it.
+
+The detailed router's first pass (row 0 of its schedule, every net, 12 threads) was then run on detB's global route
+database, beside the tile's route and other runs. Its progress lines and its count equal rebuild-1's::
+
+       Completing 20% with 1643 violations.
+       ...
+       Completing 100% with 9085 violations.
+   [INFO DRT-0199]   Number of violations = 13937.
+   pass0: 13937 markers, 103.8 min
+
+The top's build therefore repeats exactly on one machine through the first detailed pass, at the pinned thread
+count.

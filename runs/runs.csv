@@ -81,3 +81,9 @@ top-signoff-6,signoff,22.7,,3.7,,0,,"whole run on the finish of top-vt-2 (make t
 own-checks-5,own,0.5,,3.7,,,,"own checks on the finish of top-vt-2: xcheck, scan (36 chains), SLVT 0.86%, clock, flat timing (hold +7.5 ps slow, +3.7 ps fast), own-ir 1.28%: all pass"
 tile-final-5,signoff,0.5,,9.5,,0,,"rebuild-1: whole tile sign-off on the tile rebuilt from the committed files: SIGNOFF PASS, 28 passed, figures equal to tile-final-4's"
 rebuild-1-groute,route,7.0,0.0,5.0,0,,,"rebuild-1: the top's global route rebuilt from the committed files: slacks and 39,869 cells as top-route-8-global, wire 650,480 um against 650,466; first detailed pass 13,937 markers against top-route-8's 14,284"
+detB-groute,route,7.0,0.0,5.0,0,,,"the top built again from commit 3ba8cce on the machine of rebuild-1: every database through global route equal to rebuild-1's byte for byte but one flop's orientation after placement, which the scan stage removes; wire 650,480 um"
+detC-groute,route,7.0,0.0,5.0,0,,,"detB's global route stage again on 6 of the 15 processors (taskset): database equal to rebuild-1's"
+ctsA-cts,cts,9.5,0.0,-2.2,,,,"leaf split in the tree stage on rebuild-1's scan database: 21 second drivers, worst register clock pin slew 45.4 ps (87.1 before) on the placement estimate"
+ctsA-groute,route,30.2,0.0,5.0,0,,,"global route of ctsA with setup repaired 35 ps inside the period: 39,894 cells, register clock pin slew 53.2 ps (114.0 in rebuild-1), wire 650,285 um"
+handoff-1,handoff,,,,,,,"make handoff on the tile of rebuild-1: LEF and SDC checks pass, Liberty fails at every corner (clock-to-output 6.9 to 28.5 ps above sta, the SDC's 5 fF output load in the arcs); top missing"
+detB-droute0,route,,,,,13937,,"first detailed pass (every net, 12 threads) on detB's global route: 13,937 markers, as in rebuild-1, 103.8 min beside other runs"
