@@ -121,35 +121,20 @@ if {$setup < 0 || $hold < 0 || $slews > 0 || $loads > 0} {
 }
 
 # detailed route
-# The router keeps every net that still has its wires and routes the rest.
-# It can stop with DRT-1231 on a pin whose access the old wires of an
-# untouched net have taken (tile-eco-1); the wires of every net on that cell
-# are then removed too and the router runs again.
-if {$edited || $markers > 0} {
-  for {set attempt 1} {1} {incr attempt} {
-    file delete -force $out_dir/reports/8_eco_drc.rpt
-    if {![catch {detailed_route -output_drc $out_dir/reports/8_eco_drc.rpt -verbose 1} message]} {
-      break
-    }
-    if {$attempt >= 4 || !([regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> name]
-        || [regexp {No access point for (\S+)/[^/\s]+} $message -> name])} {
-      error "eco: detailed route stopped: $message"
-    }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "eco: detailed route stopped on $name, which is not in the design: $message"
-    }
-    puts "eco: no access point on $name, its nets are routed again"
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        destroy_wire [$iterm getNet]
-      }
-    }
-  }
+# Only the changed nets are routed, with every other wire held as fixed special
+# wiring (scripts/eco_route.tcl). A plain detailed_route on the routed tile ran
+# its first three passes over every window with every wire loaded, 20 minutes
+# a pass for 23 nets, and the single steps of the route stage took 32.5
+# minutes (tile-eco-3). Markers that the route stage left are repaired by the
+# route stage's own repair steps.
+source scripts/eco_route.tcl
+set_routing_layers -signal M2-M6 -clock M2-M6
+if {$edited} {
+  route_changed_nets $changed $out_dir/reports/8_eco_drc.rpt 30
   set markers 0
-  if {[file exists $out_dir/reports/8_eco_drc.rpt]} {
-    set markers [regexp -all -line {^violation type} [exec cat $out_dir/reports/8_eco_drc.rpt]]
-  }
+  check_antennas -report_file $out_dir/reports/8_eco_antenna.rpt
+} elseif {$markers > 0} {
+  set markers [route_in_steps open $out_dir/reports/8_eco_drc.rpt 60]
   check_antennas -report_file $out_dir/reports/8_eco_antenna.rpt
 }
 puts "eco: $markers markers left"

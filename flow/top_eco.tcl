@@ -14,11 +14,8 @@ file mkdir $out_dir/reports
 foreach corner $corners {
   read_spef -corner $corner $out_dir/8_route.spef
 }
-# With extracted parasitics the estimate's error is gone: the loader keeps only the
-# constraints' uncertainty, and the tiles' arcs are timed at 0.82 of their early
-# delay, the 0.83 measured against flat timing (scripts/top_back_setup.tcl) less a
-# margin.
-set_timing_derate -early -cell_delay 0.82 [get_cells u_tile*]
+# With extracted parasitics the estimate's error is gone, so the loader keeps
+# only the constraints' uncertainty.
 
 # figures of the routed top
 write_stage_report 8_route_extracted
@@ -107,48 +104,31 @@ if {$setup < 0 || $hold < 0 || $slews > 0 || $loads > 0 || [llength $ports] > 0}
   }
   check_placement -verbose
   set after [net_signatures $block]
-  set changed 0
+  set changed {}
   dict for {name pins} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
       destroy_wire [$block findNet $name]
-      incr changed
+      lappend changed $name
     }
   }
   global_route -end_incremental -allow_congestion
-  puts "eco: $changed nets changed and routed again"
+  puts "eco: [llength $changed] nets changed and routed again"
   set edited 1
 }
 
 # detailed route
-# In single steps (scripts/top_back_droute.tcl): one step routes the nets that
-# lost their wires and finds the markers, then repair steps follow at the
-# markers. The router can stop with DRT-1231 on a pin whose access was taken by
-# the old wires of a net that was not touched. The wires of every net on that
-# cell are then removed too and the router is run again.
-source scripts/top_back_droute.tcl
-if {$edited || $markers > 0} {
-  set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
-  for {set attempt 1} {1} {incr attempt} {
-    file delete -force $out_dir/reports/8_eco_drc.rpt
-    if {![catch {route_in_steps open $out_dir/reports/8_eco_drc.rpt $::env(TOP_ROUTE_BUDGET)} left]} {
-      break
-    }
-    set message $left
-    if {$attempt >= 4 || ![regexp {No access point for ([^/\s]+)/} $message -> name]} {
-      error "eco: detailed route stopped: $message"
-    }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "eco: detailed route stopped on $name, which is not in the design: $message"
-    }
-    puts "eco: no access point on $name, its nets are routed again"
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        destroy_wire [$iterm getNet]
-      }
-    }
-  }
-  set markers $left
+# Only the changed nets are routed, with every other wire held as fixed special
+# wiring (scripts/eco_route.tcl). Routing them among the kept wires in single
+# steps visited the whole die, 29 minutes for 87 nets in top-eco-3. Markers that
+# the route stage left are repaired by the route stage's own repair steps.
+source scripts/eco_route.tcl
+set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+if {$edited && [llength $changed] > 0} {
+  route_changed_nets $changed $out_dir/reports/8_eco_drc.rpt $::env(TOP_ROUTE_BUDGET)
+  set markers 0
+  check_antennas -report_file $out_dir/reports/8_eco_antenna.rpt
+} elseif {$markers > 0} {
+  set markers [route_in_steps open $out_dir/reports/8_eco_drc.rpt $::env(TOP_ROUTE_BUDGET)]
   check_antennas -report_file $out_dir/reports/8_eco_antenna.rpt
 }
 puts "eco: $markers markers left"
