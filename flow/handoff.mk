@@ -27,7 +27,7 @@ HANDOFF_TOP_LIBERTY = $(TOP_TILE_VIEW_DIR)/cgra_tile_%.lib
 
 # Both levels' models are written with the constraints' derates set aside. A
 # level whose views keep them on their setup and hold arcs is set to 1 here.
-HANDOFF_DERATED_CHECKS_cgra_tile = 0
+HANDOFF_DERATED_CHECKS_cgra_tile = 1
 HANDOFF_DERATED_CHECKS_cgra_top = 0
 
 # usage: $(call handoff_level,LEVEL,FILES,SPEF,MORE LIBERTY)

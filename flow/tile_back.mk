@@ -23,7 +23,8 @@ $(TILE_DIR)/route.hash: FORCE
 	@scripts/stamp $@ "$(DONT_USE_CELLS)" $(TILE_SETUP) flow/tile_route.tcl scripts/tile_back_report.tcl $(TILE_SDC)
 
 $(TILE_DIR)/eco.hash: FORCE
-	@scripts/stamp $@ "$(DONT_USE_CELLS)" $(TILE_SETUP) flow/tile_extract.tcl flow/tile_eco.tcl scripts/tile_back_report.tcl $(TILE_SDC)
+	@scripts/stamp $@ "$(DONT_USE_CELLS)" $(TILE_SETUP) flow/tile_extract.tcl flow/tile_eco.tcl scripts/eco_route.tcl scripts/top_back_droute.tcl \
+	  scripts/tile_back_report.tcl $(TILE_SDC)
 
 $(TILE_DIR)/final.hash: FORCE
 	@scripts/stamp $@ "" $(TILE_SETUP) flow/tile_finish.tcl scripts/tile_back_stream.py scripts/tile_back_scan_check.tcl
@@ -67,10 +68,12 @@ $(TILE_DIR)/9_final.gds $(TILE_DIR)/9_final.v $(TILE_DIR)/9_final.def: $(TILE_DI
 
 # views
 # Each corner is written in a session of its own, from a copy of the SDC
-# without set_driving_cell, which write_timing_model would count into every arc.
+# without set_driving_cell or set_load, which write_timing_model would count
+# into every arc. The 5 fF load put 26 ps on the mean clock-to-output arc at
+# the slow corner.
 $(TILE_VIEW_DIR)/cgra_tile.sdc: $(TILE_DIR)/views.hash
 	mkdir -p $(@D)
-	grep -v set_driving_cell $(TILE_SDC) > $@
+	grep -v -e set_driving_cell -e set_load $(TILE_SDC) > $@
 
 $(TILE_VIEW_DIR)/cgra_tile_%.lib: $(TILE_DIR)/9_final.odb $(TILE_VIEW_DIR)/cgra_tile.sdc
 	$(call run_tile_stage,flow/tile_views.tcl,views_$*,TILE_VIEW_CORNER=$*)

@@ -58,7 +58,166 @@ report_checks -path_delay min_max -format full_clock > $view_dir/cgra_tile_${cor
 
 # views for the top
 write_timing_model -library_name cgra_tile_$corner -cell_name cgra_tile \
-  $view_dir/cgra_tile_$corner.lib
+  $view_dir/cgra_tile_$corner.model.lib
+
+# port timing
+# write_timing_model sets the constraints' derates aside and gives each output
+# one arc, from its latest path, which the top then times early as well. The top
+# derates a tile's arcs but not its checks, so the checks are measured here with
+# the derates, and every output gets a second arc from its earliest path,
+# measured without them.
+proc port_margin {port rf side} {
+  set worst ""
+  foreach end [find_timing_paths -${rf}_from $port -path_delay $side \
+                 -group_path_count 100000 -endpoint_path_count 1] {
+    if {![$end is_check]} {
+      continue
+    }
+    set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+    set clock [$end target_clk_delay]
+    set margin [expr {$side eq "max" ? $data - $clock + [$end margin] : $clock - $data + [$end margin]}]
+    if {$worst eq "" || $margin > $worst} {
+      set worst $margin
+    }
+  }
+  return $worst
+}
+
+set checks {}
+foreach port [all_inputs] {
+  if {[sta::is_clock [sta::get_port_pin $port]]} {
+    continue
+  }
+  foreach {side kind} {max setup_rising min hold_rising} {
+    foreach rf {rise fall} {
+      set margin [port_margin $port $rf $side]
+      if {$margin ne ""} {
+        dict set checks [get_full_name $port] $kind ${rf}_constraint [expr {1e12 * $margin}]
+      }
+    }
+  }
+}
+
+unset_timing_derate
+sta::worst_slack_cmd max
+set early {}
+foreach port [all_outputs] {
+  set pin [sta::get_port_pin $port]
+  set vertex [lindex [$pin vertices] 0]
+  foreach rf {rise fall} {
+    set latest [sta::vertex_worst_arrival_path_rf $vertex $rf max]
+    set earliest [sta::vertex_worst_arrival_path_rf $vertex $rf min]
+    if {$latest in {"" NULL} || $earliest in {"" NULL}} {
+      continue
+    }
+    set name [get_full_name $port]
+    dict set early $name cell_$rf [expr {1e12 * ([$earliest arrival] - [$latest arrival])}]
+    set slews [lmap side {min max} {sta::time_ui_sta [get_property $pin slew_${side}_$rf]}]
+    dict set early $name ${rf}_transition [expr {1e12 * ([lindex $slews 0] - [lindex $slews 1])}]
+  }
+}
+
+# The model is rewritten group by group: check values are replaced, and each
+# rising_edge group is followed by a copy moved by its output's early offsets.
+# OpenSTA merges groups that share pins, type and condition, so the copy holds
+# a condition that is true after every rising edge: clk high.
+proc mend_values {lines change data} {
+  set mended {}
+  set table ""
+  foreach line $lines {
+    if {[regexp {^\s+(\w+)\(\w+\) \{$} $line -> name]} {
+      set table $name
+    }
+    if {[regexp {^(\s+values\(")([^"]*)("\);)$} $line -> head values tail]} {
+      set line $head[join [lmap value [split $values ,] {apply $change $data $table [string trim $value]}] ,]$tail
+    }
+    lappend mended $line
+  }
+  return $mended
+}
+
+proc mend_model {source target checks early} {
+  set file [open $source]
+  set text [read $file]
+  close $file
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "views: the model's time unit is not 1ps"
+  }
+  set lines [split $text \n]
+  set mended {}
+  set group {}
+  set pin ""
+  set counts {checks 0 early 0}
+  foreach line $lines {
+    if {[regexp {^    pin\("(.+)"\) \{$} $line -> pin]} {
+      lappend mended $line
+      continue
+    }
+    if {$line eq "      timing() \{"} {
+      set group [list $line]
+      continue
+    }
+    if {![llength $group]} {
+      lappend mended $line
+      continue
+    }
+    lappend group $line
+    if {$line ne "      \}"} {
+      continue
+    }
+    if {![regexp {timing_type : (\w+);} [join $group \n] -> kind]} {
+      error "views: a timing group of $pin has no timing_type"
+    }
+    switch -- $kind {
+      setup_rising - hold_rising {
+        if {![dict exists $checks $pin $kind]} {
+          error "views: no measured $kind margin for $pin"
+        }
+        set values [dict get $checks $pin $kind]
+        set group [mend_values $group {{values table value} {
+          if {![dict exists $values $table]} {
+            error "views: no $table margin"
+          }
+          format %.5f [dict get $values $table]
+        }} $values]
+        dict incr counts checks
+        lappend mended {*}$group
+      }
+      rising_edge {
+        if {![dict exists $early $pin]} {
+          error "views: no early offsets for $pin"
+        }
+        set offsets [dict get $early $pin]
+        set copy [mend_values $group {{offsets table value} {
+          if {![dict exists $offsets $table]} {
+            error "views: no early $table offset"
+          }
+          format %.5f [expr {$value + [dict get $offsets $table]}]
+        }} $offsets]
+        lappend mended {*}$group {*}[linsert $copy 1 {        when : "clk";}]
+        dict incr counts early
+      }
+      min_clock_tree_path - max_clock_tree_path {
+        lappend mended {*}$group
+      }
+      default {
+        error "views: unexpected $kind group on $pin"
+      }
+    }
+    set group {}
+  }
+  set file [open $target w]
+  puts -nonewline $file [join $mended \n]
+  close $file
+  return $counts
+}
+
+set counts [mend_model $view_dir/cgra_tile_$corner.model.lib $view_dir/cgra_tile_$corner.lib $checks $early]
+if {[dict get $counts checks] == 0 || [dict get $counts early] == 0} {
+  error "views: the model has [dict get $counts checks] checks and [dict get $counts early] clock-to-output arcs"
+}
+file delete $view_dir/cgra_tile_$corner.model.lib
+puts "views: [dict get $counts checks] derated checks, [dict get $counts early] early arcs"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/cgra_tile.lef
 }

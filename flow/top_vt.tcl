@@ -26,8 +26,6 @@ set db [ord::get_db]
 foreach corner $corners {
   read_spef -corner $corner $::env(VT_SPEF)
 }
-# the ECO stage's timing of the tiles' arcs (flow/top_eco.tcl)
-set_timing_derate -early -cell_delay 0.82 [get_cells u_tile*]
 
 set margin_ps $::env(TOP_VT_MARGIN)
 proc wns_ps {kind} {

@@ -37,25 +37,16 @@ proc load_checkpoint {odb} {
   }
 }
 
-# hold margins of the flow
-# Two groups of endpoints missed hold on the routed top where the flow's own
-# timing had them met:
-# - registers that capture tile outputs (u_column*/out_data, agc_data, cfg_rdata,
-#   u_egress/egr_data): a tile's timing view holds one delay an arc, and flat
-#   timing of both final netlists (own-checks-3) found them 30.5 ps short of hold
-#   at the slow corner and 12.0 ps at the fast corner. On the worst of them,
-#   u_column3/out_data[27], the view read +13.6 ps at the slow corner where flat
-#   timing read -30.5: the tile's part of the path was 0.83 of the view's arc.
-#   The flow therefore times the tile instances' arcs at 0.80 of their early
-#   delay (the constraints' 0.95 otherwise), about 50 ps at the slow corner.
-# - the loader's cfg_wdata registers, clocked 80 ps after the context slices that
-#   feed them, through another column's tree: +5.1 ps at global route became
-#   -9.3 ps at FF once extracted (top-route-7, top-signoff-3). They get 15 ps of
-#   hold uncertainty on top of the constraints' 8.
-# The constraints themselves are unchanged: sign-off times without these.
+# hold margin of the flow
+# The loader's cfg_wdata registers, clocked 80 ps after the context slices that
+# feed them through another column's tree, went from +5.1 ps of hold at global
+# route to -9.3 ps at FF once extracted (top-route-7, top-signoff-3), so they get
+# 15 ps of hold uncertainty on top of the constraints' 8. The tiles' arcs are
+# timed as their views give them: the views now carry the earliest path of each
+# output and derated checks (runs/tile-views.rst), where the flow used to time
+# the arcs at 0.80 of their early delay. The constraints themselves are
+# unchanged: sign-off times without this margin.
 proc set_flow_hold_margins {} {
-  set tiles [get_cells u_tile*]
-  set_timing_derate -early -cell_delay 0.80 $tiles
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     # the database escapes the brackets of a name, and the timer does not
@@ -68,9 +59,9 @@ proc set_flow_hold_margins {} {
       lappend pins $pin
     }
   }
-  if {[llength $tiles] != 8 || [llength $pins] == 0} {
-    error "hold margins: [llength $tiles] tiles and [llength $pins] cfg_wdata registers found"
+  if {[llength $pins] == 0} {
+    error "hold margins: no cfg_wdata registers found"
   }
   set_clock_uncertainty -hold 23 $pins
-  puts "hold margins: early cell derate 0.80 on [llength $tiles] tiles, 23 ps hold uncertainty at [llength $pins] cfg_wdata registers"
+  puts "hold margins: 23 ps hold uncertainty at [llength $pins] cfg_wdata registers"
 }
