@@ -1166,13 +1166,10 @@ budget and the uncertainty covers that wire on M7 and the address-phase decode.
 Power grid and IR drop
 ----------------------
 
-Bumps sit on a 50 um pitch over the whole top, VDD and VSS alternating in a checkerboard. Each rail has one bump
-per 5,000 um2, about 28 on the estimated die. Each bump lands on a pad on M9 and feeds the M9 straps below it.
-M8 and M9 carry power only and have wide, dense straps. M7 straps bring the current down onto the tiles' M6
-straps. The tile grid has M1 rails with M2 rails over them and M5 and M6 straps, and its supply pins are its M6
-straps. The sign-off IR
-sources are points on the M9 straps within each bump's pad footprint. Strap widths and pitches are set from a drop run
-on the floorplanned grid before placement, and the figures of that run are entered here.
+The design has one supply, VDD and VSS, fed from bumps on a 50 um pitch over the whole top with VDD and VSS
+alternating in a checkerboard. Each tile has its own grid up to M6, and its M6 straps are its supply pins. The top's
+M7 straps join the tiles' M6 straps and the spine's grid, and M8 and M9, which carry power only, bring the current
+down from the bump pads. The drops of the two levels add, and the limit is held per rail at each tile instance.
 
 .. list-table:: IR budget, static drop of each rail
    :header-rows: 1
@@ -1188,15 +1185,283 @@ on the floorplanned grid before placement, and the figures of that run are enter
    * - share of the top, which has the power-only layers
      - 2.0%
 
-The drops of the two levels add. A project script adds the drop inside each tile instance to the top's drop at that
-instance's pins, scales the sum by 1.25 and holds it to 3% for each instance.
+In the grid tables widths and pitches are in um, and a pitch is that of one net. A position is the centre line of
+the first strap of each net, measured from the lower left corner of the level's die. The widths, pitches and offsets
+are those set in the scripts named. The positions were read from the grid databases of rebuild-1, whose grid stages
+are those of the signed-off builds.
+
+Tile grid
+~~~~~~~~~
+
+``flow/tile_pdn.tcl`` draws the tile grid with the strap settings of ``flow/tile_setup.tcl``. The M5 and M6 straps
+run in pairs, VSS first, each pair 5.4 um from the next and its first VSS strap 2.7 um from the core edge.
+
+.. list-table:: Tile grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - First VSS, VDD
+     - Use
+   * - M1
+     - horizontal
+     - 0.018
+     - 0.54
+     - on the row edges
+     - rails of the standard cell rows
+   * - M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - on the M1 rails
+     - second rail, joined to M1 along its length and to M5 at every strap
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - 3.780, 3.972
+     - core straps, cut around the SRAMs
+   * - M5 over each SRAM
+     - vertical
+     - 0.12
+     - 2.16
+     - 0.5 from the macro's edge
+     - macro grid, joined to the M4 supply rails of the macro and to M6
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - 3.780, 4.164
+     - core straps, 24 of each net, which are the tile's supply pins
+
+The tile grid sets no cut pitch of its own, so its via arrays use the default. An M5 strap meets M6 through arrays of
+two V5 cuts. The M5 pitch is set by the M1 rail, which with straps at 10.8 um would have taken an estimated 0.7 mV and
+its via stacks 0.5 mV of the tile's 2.8 mV. The macro grid spreads a bank's 2 mW over four strap pairs. With M6 straps
+at 10.8 um, 97 cells dropped more than 2.8 mV in the placed tile (run tile-grid-1), and at 5.4 um 30 cells did, all
+beside two clock gates that drove several hundred flops before the clock tree (run tile-grid-2). The first sign-off of
+the routed tile (tile-final-2) read 0.891% on VDD at the SRAM clock buffers at the left row ends, which drew over
+3.5 um of M1 rail to the first M5 pair, and found 38 V1.S.3 markers at the rail vias. The M2 rails halve the rail
+resistance and give the rail vias an end cap, and were added for both. The final grid drops 0.326% on VDD (2.28 mV)
+and 0.311% on VSS (2.18 mV) at the tile's 19.56 mW (tile-final-4, the same in tile-final-5).
+
+Top grid
+~~~~~~~~
+
+``flow/top_pdn.tcl`` draws the top grid. The M7, M8 and M9 widths, pitches and the M7 offset are the ``TOP_M7_*``,
+``TOP_M8_*`` and ``TOP_M9_*`` settings of ``flow/top.mk``. The M8 and M9 straps are aligned to the bump rows and
+columns, so that two or three straps of each net lie under every pad.
+
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - First VDD, VSS
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - on the row edges
+     - rails of the spine rows
+   * - M5
+     - vertical
+     - 0.12
+     - 10.8
+     - 1.500, 6.900
+     - spine and channels, cut away over the tiles
+   * - M6
+     - horizontal
+     - 0.288
+     - 10.8
+     - 1.500, 6.900
+     - spine and channels, cut away over the tiles
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4
+     - 2.000, 4.700
+     - whole die, joined to every tile M6 strap that it crosses. The north and south pins stand in its gaps.
+   * - M8
+     - horizontal
+     - 2.0
+     - 6.25
+     - 3.408, 6.533
+     - whole die, power only
+   * - M9
+     - vertical
+     - 2.0
+     - 6.25
+     - 6.794, 3.669
+     - whole die, power only, under the bump pads
+
+.. list-table:: Top via arrays
+   :header-rows: 1
+
+   * - Cut layer
+     - Layers joined
+     - Cut pitch (um)
+     - Array at a strap crossing
+   * - V6
+     - M6 to M7, in the spine and on every tile's M6 straps
+     - 0.078, set in the script
+     - 4 x 7 cuts
+   * - V7
+     - M7 to M8
+     - 0.078, the default
+     - 26 x 7 cuts
+   * - V8
+     - M8 to M9
+     - 0.114, set in the script
+     - 17 x 18 cuts
+
+The V6 and V8 pitches are wider than the default to meet the deck's cut spacing. V1 to V5 in the spine use the
+default.
+
+The straps were sized by static drop runs on the floorplanned grid, fed only at the bumps, with each tile drawing 1.25
+times an estimated 33 mW (41.2 mW). The run script is ``flow/top_grid_drop.tcl`` (``make top-grid-drop``), with the
+supply, tile power and scale of ``flow/top.mk``. The top's share is 2.5% at these currents. The first grid (M7 at
+10.8 um, M8 and M9 of 2 um at 12.5 um, run top-grid-1) dropped 2.52% on VDD and 2.98% on VSS. M7 cannot be wider than
+0.544 um and M8 than 2.0 um, so both were made denser, and M9 at 2 um and 6.25 um gave the most even pair of rails.
+The grid of the table dropped 2.10% on VDD and 1.96% on VSS on the tile's early abstract (run top-grid-2). The runs on
+the placed tile's abstract with the bump pads as sources, on the 40 um spine and on the slotted pads set the final
+figures.
+
+.. list-table:: Drop runs on the final grid, at the tile instances, at 1.25 times 33 mW a tile
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - VDD
+     - VSS
+   * - top-grid-3
+     - 60 bump pads as sources, placed tile's abstract
+     - 1.23%
+     - 1.40%
+   * - top-grid-4
+     - 40 um spine (die 468.720 x 299.430 um)
+     - 1.23%
+     - 1.40%
+   * - top-grid-5
+     - slotted bump pads
+     - 1.19%
+     - 1.40%
+
+On the signed-off top, with each tile at the 19.56 mW of its own run, the worst drop at the workload's power is
+0.68% on VDD and 0.76% on VSS against the top's 2.0% (top-signoff-6).
+
+Bump pads and IR sources
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid stage places 10 x 6 bumps on a 50 um pitch centred on the die, the first at (9.360, 24.720) um, with VDD
+where the column and row numbers add up to an even number. That gives 30 bumps of each net. Each bump lands on a pad,
+a 16 um square of M9 drawn as three 3 um bars across it in x, at its centre line and 6 um to either side, joined by
+the net's own M9 straps that run through it. The kit's stream map has no pad layer above M9, and a solid 16 um square
+broke M9's maximum width (M9.W.5, 51 markers in top-signoff-3), so the pads are slotted (run top-grid-5). Straps of
+the other net are cut 2 um clear of the square together with their V8 cuts, and a piece left without a cut is
+dropped. A bar that would end less than 1 um short of a strap of its own net is drawn on into that strap (M9.S.8).
+
+Each pad feeds the grid at nine IR source points on its bars, at its centre and 6 um apart in x and y, which gives
+270 points of each net. ``flow/top_pdn.tcl`` writes them to ``build/cgra_top/bumps.toml`` and the pad centres to
+``bumps_VDD.vsrc`` and ``bumps_VSS.vsrc`` beside it. ``scripts/top_back_bumps.py`` (``make top-bumps``) writes the
+same list from the die size (``TOP_DIE`` in ``flow/top_back.mk``) to ``signoff/cgra_top.bumps.toml``, which the
+sign-off configuration includes. The two lists must be equal, and they were on rebuild-1.
+
+Static drop per tile instance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/own_ir.py`` (``make own-ir``) adds the worst drop at each tile instance's pins in the top's sign-off run
+to the worst drop in the tile's own sign-off run, scales the sum by 1.25 and holds it to 3% of 0.7 V for each rail.
+All instances carry the figure of the tile's one run. The check passed on the signed-off top (own-checks-5) with
+a worst sum of 1.28%, at ``u_tile1`` on VSS. It prints each instance, but the record kept only the worst sum, so
+the other sums and the top's part at each instance are not known. Each is at most 1.28%. The top's worst drop
+anywhere in top-signoff-6 bounds its part at any instance at 0.85% on VDD and 0.95% on VSS at 1.25 times.
+
+.. list-table:: Static drop per tile instance at 1.25 times the workload's power, % of 0.7 V (own-checks-5)
+   :header-rows: 1
+
+   * - Instance
+     - VDD, top at the pins
+     - VDD, tile
+     - VDD, sum
+     - VSS, top at the pins
+     - VSS, tile
+     - VSS, sum
+   * - ``u_tile0``
+     - not kept
+     - 0.41
+     - not kept
+     - not kept
+     - 0.39
+     - not kept
+   * - ``u_tile1``
+     - not kept
+     - 0.41
+     - not kept
+     - 0.89
+     - 0.39
+     - 1.28
+   * - ``u_tile2``
+     - not kept
+     - 0.41
+     - not kept
+     - not kept
+     - 0.39
+     - not kept
+   * - ``u_tile3``
+     - not kept
+     - 0.41
+     - not kept
+     - not kept
+     - 0.39
+     - not kept
+   * - ``u_tile4``
+     - not kept
+     - 0.41
+     - not kept
+     - not kept
+     - 0.39
+     - not kept
+   * - ``u_tile5``
+     - not kept
+     - 0.41
+     - not kept
+     - not kept
+     - 0.39
+     - not kept
+   * - ``u_tile6``
+     - not kept
+     - 0.41
+     - not kept
+     - not kept
+     - 0.39
+     - not kept
+   * - ``u_tile7``
+     - not kept
+     - 0.41
+     - not kept
+     - not kept
+     - 0.39
+     - not kept
+
+The tile's part is its 2.28 mV (VDD) and 2.18 mV (VSS) of tile-final-4 times 1.25. The top's part at ``u_tile1`` on
+VSS is the sum less the tile's part. The same check on the finish of top-vt-1, which has the same grid, recorded it
+as 5.00 mV before scaling (own-checks-4).
+
+SRAM power
+~~~~~~~~~~
 
 For power and IR the SRAMs count 2 mW per bank and 5 mW per context macro at full rate, 13 mW per tile and 104 mW for
 the array. The kit's fakeram Liberty files carry a placeholder clock energy of about 2.6 mW per macro at this clock,
 which would be counted on top. The flow therefore makes a run-time copy of each fakeram Liberty file under ``build/``
 with its power groups removed and its timing unchanged, and the flow and sign-off read that copy. The peak workload is
 the testbench's sustained run (``+test=workload``), with all eight tiles equalizing and both multipliers and both
-memory ports busy in each step. The power of the logic is taken from that run on the final netlist.
+memory ports busy in each step. The power of the logic is taken from that run on the final netlist. The SRAM figures
+are estimates, and so are the power and drop figures that include them.
 
 Size
 ----

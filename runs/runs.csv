@@ -87,3 +87,6 @@ ctsA-cts,cts,9.5,0.0,-2.2,,,,"leaf split in the tree stage on rebuild-1's scan d
 ctsA-groute,route,30.2,0.0,5.0,0,,,"global route of ctsA with setup repaired 35 ps inside the period: 39,894 cells, register clock pin slew 53.2 ps (114.0 in rebuild-1), wire 650,285 um"
 handoff-1,handoff,,,,,,,"make handoff on the tile of rebuild-1: LEF and SDC checks pass, Liberty fails at every corner (clock-to-output 6.9 to 28.5 ps above sta, the SDC's 5 fF output load in the arcs); top missing"
 detB-droute0,route,,,,,13937,,"first detailed pass (every net, 12 threads) on detB's global route: 13,937 markers, as in rebuild-1, 103.8 min beside other runs"
+tile-route-7,route,0.8,0.0,10.7,0,0,,"route stage with slew and capacitance repaired 10% inside their limits: 0 markers, 219,823 um; extracted -0.7 ps and 8 slew pins over (two nets), so the ECO had work left"
+tile-eco-3,eco,5.8,0.0,10.1,,0,,"ECO: three buffers, one SLVT swap, 23 nets routed among the kept wires in single steps, 32.5 min"
+tile-eco-4,eco,6.2,0.0,10.2,,0,,"ECO routing only its 23 nets with every other wire held as special wiring: 7.8 min for the route, 9.8 min for the stage; check_drc lists 8 markers more than the route stage's database"

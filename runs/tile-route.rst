@@ -176,3 +176,73 @@ The stage now removes every signal wire after the repair and routes the whole ti
      - +9.5
      - none in sign-off
      - 219,805
+
+Route-stage slew margin and an ECO that routes only its nets (tile-route-7, tile-eco-3)
+---------------------------------------------------------------------------------------
+
+Flow of commit 54d325e, 8 threads, the tile rebuilt from its floorplan on (the floorplan script's comment had
+changed); the stages up to the clock tree gave databases equal to rebuild-1's byte for byte. The route stage ran
+beside the top's detailed route trial and took 88 minutes, about three times its time alone.
+
+The route stage now repairs slew and capacitance 10% inside their limits at global route. One round left +0.8 ps
+of setup and +10.7 ps of hold on the global route's estimate, and the detailed route ended with no marker
+(11,237 markers after the first pass, then 2,924, 2,294, 156, 9, 1, 1 and 0) and 219,823 um of wire. Extraction
+still found two nets over the slew limit (8 pins) and setup at -0.7 ps::
+
+   eco: routed tile, setup -0.7 ps, hold 10.2 ps, 0 markers
+   eco: 8 slew and 0 capacitance violations
+
+The margin did not keep those nets inside the limit, so the ECO had work left. It inserted three buffers in the
+two nets and swapped one cell to its SLVT twin for setup (-0.749 to +6.223 ps on its own estimate). Legalization
+moved neighbours by up to 0.5 um, and 23 nets changed.
+
+The ECO no longer strips every wire. It removes the wires of the changed nets and routes in single steps
+(``scripts/top_back_droute.tcl``): one step for the open nets, then repair rows at the markers. A first try with a
+plain ``detailed_route`` ran the router's first three passes in its incremental mode, each over every window with
+every wire loaded; the first of them took 20 minutes for the 23 nets and left 241 markers, and the run was stopped
+in the second. The stepped route gave::
+
+   droute: step 0 (7 0 3 8 0 8 0.95 3 true), 241 markers, 14.2 min
+   droute: step 1 (7 0 8 8 32 16 0.95 0 false), 48 markers, 27.1 min
+   droute: step 2 (7 -1 8 8 32 16 0.95 0 false), 2 markers, 31.4 min
+   droute: step 3 (7 -2 8 8 32 16 0.95 0 false), 2 markers, 31.7 min
+   droute: step 4 (7 -3 8 8 32 16 0.95 0 false), 0 markers, 32.5 min
+
+so the ECO stage took 34.6 minutes, against 29.1 for tile-eco-2's full reroute. Routing only the changed nets
+saves nothing with this router: its step for the open nets visits the whole tile, and its repair rows then work
+through the markers that those nets made with the wires kept. The finish gave setup +5.8 ps at the slow corner and
+hold +10.1 ps at the fast corner, extracted in the flow, on 27,340 cells.
+
+.. list-table:: Tile route and ECO, tile-route-6 and tile-eco-2 against tile-route-7 and tile-eco-3
+   :header-rows: 1
+
+   * - Figure
+     - tile-route-6, tile-eco-2
+     - tile-route-7, tile-eco-3
+   * - slew misses after routing (extracted)
+     - 9 pins, one net
+     - 8 pins, two nets
+   * - setup after routing, slow (extracted)
+     - +0.4 ps
+     - -0.7 ps
+   * - ECO changes
+     - one inverter resized
+     - three buffers, one SLVT swap, 23 nets
+   * - ECO route
+     - every net, 29.1 min
+     - the 23 nets in single steps, 32.5 min
+   * - setup and hold after the finish
+     - +0.5, +9.5 ps
+     - +5.8, +10.1 ps
+
+The ECO stage was then changed to route only its nets with every other wire held as special wiring
+(``scripts/eco_route.tcl``, ``runs/eco-route.rst``) and run again on the same route stage database (tile-eco-4). It
+made the same repairs and changed the same 23 nets, and routed them with no marker::
+
+   eco_route: 27933 nets held as special wiring, 23 to route (19.9 s)
+   eco_route: 23 nets routed in 470.3 s (19.9 s holding, 213.3 s routing), 0 markers, 0 unrouted, 0 open, 8 markers on them in the check
+
+The stage took 9.8 minutes, against 34.6 for tile-eco-3 and 29.1 for tile-eco-2. The router's ``check_drc`` listed
+8 end-of-line and spacing markers on M2 at two ``u_context`` nets that the route stage's database did not have; the
+router itself and sign-off's DRC judge them. The finish (tile-final-6 in the flow) gave setup +6.2 ps at the slow
+corner and hold +10.2 ps at the fast corner, extracted, on 27,340 cells.

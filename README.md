@@ -10,30 +10,28 @@ holds the AHB-Lite slave, the context loader, the master sequencer with the comm
 distributor and the egress and AGC merges. The block is hardened on ASAP7 with the project's own Yosys and OpenROAD
 scripts, the tile once and placed eight times under the top.
 
-![routed tile](doc/figures/tile_final.png)
-
 ![routed top](doc/figures/top_final.png)
 
-![placed top](doc/figures/top_place.png)
+The routed top of the earlier build (top-clock-1, flow of commit 6db37ae). The tile's and the placed top's pictures
+are in `doc/figures`.
 
-The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, and the review
-table is `doc/design_review.rst`. Run records are in `runs/`, and `runs/signoff.csv` holds the figures of the last
-recorded sign-off run.
+**Status.** Both levels have passed a whole sign-off run once: the tile in tile-final-4 and tile-final-5, the top in
+top-signoff-6 on an earlier build machine. The flow has changed since, at the causes of the earlier workarounds (see
+Status below), and this commit's flow has not yet been run from a clean checkout to a sign-off of the top, so the
+top's figures below come from the earlier build and no release is tagged. The tile has been built again on this
+commit's tile flow.
+
+The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the review table is
+`doc/design_review.rst`, and what chip integration needs is in `doc/integration.rst`. Run records are in `runs/`, with
+the table of runs in `runs/runs.csv`, and `runs/signoff.csv` holds the figures of the last recorded sign-off run.
 
 ## Targets and results
 
 The RTL is that of commit d679b88, frozen (see the specification's Verification section). The tile's figures come
-from its flow and sign-off runs on the flow of commit 307a8e6 (runs tile-route-6, tile-eco-2 and tile-final-4),
-and the same figures came again from the rebuild of every stage from the committed files at commit 28b1239
-(rebuild-1, with the whole sign-off run tile-final-5; `runs/rebuild.rst`).
-The top's come from the flow of commit 6db37ae, built by `make top-final` from synthesis on: top-place-10,
-top-cts-7, top-route-8, top-eco-3, top-clock-1 and top-vt-2, and the whole sign-off run top-signoff-6 with the own
-checks own-checks-5 on that finish. The mutant figures are those of top-signoff-6. The targets are the specification's,
-at SS, 0.63 V, 100 C with 5% OCV (hold at FF too).
-
-Both levels are signed off: `signoff run signoff/cgra_tile.toml` gives SIGNOFF PASS (run tile-final-4), and
-`signoff run signoff/cgra_top.toml` gives SIGNOFF PASS (run top-signoff-6, 29 checks passed, nothing pending).
-The project's own checks all pass on the same finish (own-checks-5), flat timing across the hierarchy included.
+from tile-final-4 (flow of commit 307a8e6), which rebuild-1 repeated at commit 28b1239 (tile-final-5). The top's come
+from the flow of commit 6db37ae: top-place-10, top-cts-7, top-route-8, top-eco-3, top-clock-1 and top-vt-2, the whole
+sign-off run top-signoff-6 and the own checks own-checks-5. The targets are the specification's, at SS, 0.63 V,
+100 C with 5% OCV (hold at FF too).
 
 | Target | Specification | Tile | Top | Runs |
 |---|---|---|---|---|
@@ -58,56 +56,55 @@ The project's own checks all pass on the same finish (own-checks-5), flat timing
 
 Closed at this commit:
 
-- the specification, the interface document and the review table (R1 to R18)
+- the specification, the interface document, the review table (R1 to R18) and the integration notes for the chip
+  team (`doc/integration.rst`; its figures name their runs, most of them the earlier build's); the specification's
+  Power grid section gives both levels' grids, bump pads and sources with the scripts that draw them
 - the reference model, the assembler and eight generated test cases
-- the RTL of both levels at full size, frozen at commit d679b88
-- the testbench (twelve runs, about 20 s on RTL), with the AGC arbitration order checked word by word
-- coverage (90% of lines and branches) and mutants in CI; `make ci` passed (12 of 12) on clean clones of commits
-  28b1239 and d0b89e6 with an empty HOME and `NUM_THREADS=8`, in 24 and 30 minutes beside flow runs of 12 to 20
-  threads on 15 cores
+- the RTL of both levels at full size, frozen at commit d679b88; the testbench (twelve runs, about 20 s on RTL);
+  coverage and mutants in CI
 - constraints of both levels in both modes
-- the tile to GDS: scan in four chains, clock tree, routing, an ECO stage on the routed database, fill, GDS, LEF and
-  Liberty views of every corner, its hand-off set, and a whole sign-off run with SIGNOFF PASS (tile-final-4)
-- the top to GDS by `make top-final` from synthesis: synthesis without FSM recoding (the rtl check passes),
-  slotted bump pads (no M9.W.5 marker; drc passes), port buffers and hold and slew margins before the detailed
-  route, a detailed route with no marker in 97.8 minutes (top-route-8), an ECO of 23 cells and 13 resizes routed
-  with no marker (top-eco-3), a clock leaf split of 11 second drivers routed with no marker (top-clock-1), and a
-  Vt stage of 75 swaps between twins of one footprint (top-vt-2, no wire changed)
-- the top's hand-off views from the Makefile (`make top-views handoff`: GDS, LEF, Liberty of each corner, netlist,
-  SPEF of each corner, SDC of both modes) on that finish
-- the whole sign-off run on the top (top-signoff-6): SIGNOFF PASS, 29 checks passed (lock, design, bench,
-  coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir,
-  drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals), nothing
-  pending; figures in `runs/signoff.csv`
-- the project's own checks on that finish (own-checks-5): four-state start on the RTL, synthesized and final
-  netlists, scan shift through the tile's four chains and the top's 36, the SLVT share (0.86% of the top's cells),
-  the tile's outline, pins and clock, flat timing across the hierarchy (setup +0.5 ps at the slow corner, hold +7.5 ps at the slow and +3.7 ps at the
-  fast corner, both modes; -30.5 ps before the flow's tile-edge margin), and the per-instance drop (worst 1.28% of
-  3%, u_tile1 VSS, at 1.25 times the workload's power)
+- the tile's outline in its locked limits: `signoff run signoff/cgra_tile.toml --only goals,lock,placement` passes
+  at 14,053 um2 (the goal is 13,600 to 14,100)
+- the top builds the same way twice on one machine: a second build (detB) gave databases equal byte for byte to
+  rebuild-1's through global route, and the same 13,937 markers after the first detailed pass; the global route
+  stage on 6 of the 15 processors gave the same database (`runs/rebuild.rst`)
+- the clock tree stage splits every clock leaf over 45 ps (slow, placement estimate) before routing, so the clock
+  split stage after the ECO is gone; the global route stage repairs setup 35 ps inside the period (trial ctsA:
+  register clock pin slew 53.2 ps at global route against 114.0, setup +30.2 ps; `runs/top-cts.rst`)
+- ECOs route only the nets they change, with every other wire held as special wiring (`scripts/eco_route.tcl`,
+  `runs/eco-route.rst`)
+- the tile's views: the cause of the tile-edge hold error that flat timing showed is found and fixed
+  (`runs/tile-views.rst`): the SDC's 5 fF output load was in every clock-to-output arc, each output had only its
+  latest path, and the checks lost the constraints' derates; the top's flow no longer times the tiles' arcs at 0.80
+  of their early delay
+- the top reads the routed tile's own abstract and views from its floorplan on; the placement stage's abstract is
+  `cgra_tile_early.lef`, for trials
+- the floorplan check follows chains of buffers and inverters of any length (`runs/top-floorplan-check.rst`)
+- `make handoff` copies each level's set, checks the LEF, Liberty and SDC against their sources, and prints a manifest
+  with checksums when every check passes (`runs/handoff.rst`)
+- `make signoff` runs the tile's sign-off beside the top's flow, keeps a level's passed run while its inputs are
+  unchanged, and every stage logs its wall time to `build/stage_times.txt`
 
 Open:
 
-- weaknesses seen in the flow: the global router takes two thirds of the M7 tracks over the tiles and all of its top
-  layer over them, so the top's global route runs up to an emptied M8; an edit on the routed top routes its changed
-  nets in a step that visits the whole die (29 minutes for 87 nets in top-eco-3, 48.5 beside a sign-off run in
-  top-clock-1); the top's detailed route leaves out three rows of the router's schedule that rip up every net (rows
-  2, 17 and 25); the ECO times the nets it routes again on estimated wires, which cost 13.4 ps of setup against the
-  extracted database (the Vt stage repairs it); the tree builder drove hclk leaves across up to 71 um and the clock
-  split stage repairs them after routing, not the tree stage before it; the flow's hold margin for the
-  tile-to-column paths (the tiles' arcs at 0.80 of their early delay) was measured against flat timing on one path,
-  u_column3/out_data[27]; the scan shift simulation's flop models have no output delay, and its run on the final
-  top (own-checks-5) carried only 64 random bits through the longest chains (the pattern is now twice the longest
-  chain, run so far on the top's scan-stage netlist only); the top was built with the placed tile's abstract, whose blockages
-  differ slightly from the final view's; drc ran on 282 of the die's 1,410 windows (the sign-off's sampling)
-- the top's size: 34,768 cells against the plan's 16,500, most of it in the flop-array FIFOs
-- two mutant survivors that no zero-delay RTL simulation can show (`runs/top-mutants.rst`)
-- the tile meets setup by 0.5 ps at the slow corner
-- the rebuild of every result from the committed files (`make signoff`, rebuild-1 at commit 28b1239) has
-  reproduced the tile exactly to its whole sign-off (tile-final-5, SIGNOFF PASS with tile-final-4's figures);
-  the top's synthesis, placement, clock tree and global route gave the recorded slacks and cell counts, but its
-  global route's wire differs by 14 um and its detailed route's first pass by 347 markers (cause not found); the
-  top's detailed route was still running when this was written, and its ECO, clock split, Vt stage, finish, views,
-  sign-off and the own checks have not been rebuilt, so the top's figures above come from the earlier build only
+- the clean run: `make signoff` from a clean checkout of this commit has not been run to its end. The top has not
+  been routed on this commit's flow, so its ECO, Vt stage, finish, views, sign-off and own checks, the hand-off of
+  the top, the comparison of every tile-boundary path between views and flat timing (`scripts/own_tile_edge.tcl`,
+  tried on unrouted netlists only), the per-instance drop table and release 1.0 wait for it
+- the six-hour target for the whole rebuild is not shown. On this machine (15 cores) the top's detailed route took
+  77 to 104 minutes for its first pass alone beside other runs, and the top's ECO and Vt stages, finish, views and
+  sign-off follow it; the table of stage times will come from the clean run
+- the 14 um of global-route wire by which rebuild-1 differed from the earlier machine's build: on one machine the
+  top repeats exactly, the processor count is not the cause, and the earlier databases are gone, so the stage where
+  the machines part was not found; that a differing build still reaches SIGNOFF PASS through the scripted ECO stages
+  has not been shown
+- the router's `check_drc` lists markers that the router itself and sign-off's DRC pass (480 in the tile's route
+  stage database, 8 more after the tile's ECO route); the ECO lists them and leaves them to sign-off's DRC
+- weaknesses: the top's size (34,768 cells against the plan's 16,500, most of it in the flop-array FIFOs); two mutant
+  survivors that no zero-delay RTL simulation can show (`runs/top-mutants.rst`); the scan shift simulation's flop
+  models have no output delay; drc ran on 282 of the top's 1,410 windows (the sign-off's sampling); both SDC files
+  source the sign-off installation's `sdc.tcl`, so the hand-off SDC cannot be read without it; the tile's hand-off
+  netlist keeps its fill and tap cells, which have no timing view
 
 ## Building and testing
 
@@ -122,13 +119,15 @@ contain. Nothing else is installed.
 | `make synth` | synthesis of both levels |
 | `make tile-place`, `make top-place` | the flow of each level through detailed placement |
 | `make top-groute`, `make top-route` | the top's global route with its repair and port buffers, and its detailed route in single steps (the router's two first passes, then repair passes at the markers) |
-| `make top-eco`, `make top-clock`, `make top-vt` | the top's ECO on the routed database (repair, then the changed nets routed again), the clock leaf split (second drivers for clock nets over the slew limit, routed the same way), and the Vt stage on the split's extracted parasitics (swaps between twins of one footprint, no wire changes) |
+| `make top-eco`, `make top-vt` | the top's ECO on the routed database (repair, then only the changed nets routed, every other wire held) and the Vt stage on the ECO's extracted parasitics (swaps between twins of one footprint, no wire changes) |
 | `make tile-final`, `make top-final` | each level to GDS, through the route and ECO stages |
 | `make tile-views`, `make top-views` | the views of each level, one corner a session |
-| `make handoff-tile`, `make handoff-top`, `make handoff` | the hand-off set of a level or of both (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/handoff` |
+| `make handoff-tile`, `make handoff-top`, `make handoff` | the hand-off set of a level or of both (GDS, database, LEF, Liberty and SPEF per corner, netlist, SDC of both modes) copied to `build/handoff` from what the flow built, checked against its sources, with `manifest.sha256` printed when every check passes |
 | `make own-checks` | the project's own checks, on what the flow and sign-off have built |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, the tile's sign-off run beside the top's flow, then the top's sign-off run, the hand-off and the project's own checks; run again, it resumes from the last finished stage and keeps a passed sign-off run whose inputs are unchanged |
 
 `build/` holds every product and is not committed. A stage reruns when the content of its inputs changes, not their
-dates. `NUM_THREADS` (8) and the top's `TOP_THREADS` (12) are pinned, so that runs repeat exactly; on another machine
-the tile repeated exactly and the top's route differed slightly (rebuild-1 in `runs/rebuild.rst`).
+dates, and each stage appends its start and end to `build/stage_times.txt`. `NUM_THREADS` (8) and the top's
+`TOP_THREADS` (12) are pinned, so that runs repeat exactly: on one machine two builds of the top were equal through
+the first detailed pass, and on another machine the tile repeated exactly while the top's global route differed by
+14 um of wire (`runs/rebuild.rst`).
