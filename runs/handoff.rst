@@ -109,3 +109,16 @@ Not checked
   because the finish removes fill by library cell and fill has none.
 * Both SDC files source ``/opt/signoff/sdc.tcl`` and cannot be read without it.
 * Shift mode has no timing model; its SDC is only read back.
+
+The tile of tile-final-6 (handoff-2)
+------------------------------------
+
+``make handoff-tile`` on the tile of tile-final-6, with its views written by the fixed view script of commit de988f4
+(no output load, derated checks, an early arc for every output; ``HANDOFF_DERATED_CHECKS_cgra_tile`` is now 1, so
+the check times the tile's setup and hold with the derates and compares the early arcs with the earliest arrival).
+Every check passed and the manifest was printed::
+
+   handoff: cgra_tile checks: 8 passed, 0 failed
+   handoff: cgra_tile manifest, build/handoff/cgra_tile/manifest.sha256
+
+The top's half was not run, since the top of this flow has no finish yet.

@@ -90,3 +90,4 @@ detB-droute0,route,,,,,13937,,"first detailed pass (every net, 12 threads) on de
 tile-route-7,route,0.8,0.0,10.7,0,0,,"route stage with slew and capacitance repaired 10% inside their limits: 0 markers, 219,823 um; extracted -0.7 ps and 8 slew pins over (two nets), so the ECO had work left"
 tile-eco-3,eco,5.8,0.0,10.1,,0,,"ECO: three buffers, one SLVT swap, 23 nets routed among the kept wires in single steps, 32.5 min"
 tile-eco-4,eco,6.2,0.0,10.2,,0,,"ECO routing only its 23 nets with every other wire held as special wiring: 7.8 min for the route, 9.8 min for the stage; check_drc lists 8 markers more than the route stage's database"
+handoff-2,handoff,,,,,,,"make handoff-tile on tile-final-6 with the fixed views: LEF, Liberty of three corners, both SDCs and the copies pass (8 of 8), manifest printed"
