@@ -462,3 +462,54 @@ and its data path cells are swapped from LVT to their RVT twins: the -1.1 ps at 
 register-to-register path (u_ahb/host_addr[6] to host_addr[8]) whose capture register hangs on one of the split's
 new hclk drivers, 28 ps later than the launch register's; one swap (the launch register to SDFHx1 RVT) gave
 +3.7 ps. With the 73 setup swaps as before: setup +22.7 ps, hold +14.2 ps (slow) and +3.7 ps (fast).
+
+top-route-9: the top on the fixed tile views, without the tile derate
+---------------------------------------------------------------------
+
+Flow of commit de988f4, 12 threads, from the floorplan on, on the tile of tile-final-6 with its fixed views and its
+own routed abstract, beside the tile's sign-off run and a CI run. Stage times: floorplan 0.1, grid 3.4, placement
+5.6, scan 1.4, clock tree 5.1 and global route 16.8 minutes.
+
+.. list-table:: Top stages, rebuild-1 and ctsA against top-route-9
+   :header-rows: 1
+
+   * - Figure
+     - rebuild-1 (ctsA for the tree and route)
+     - top-route-9
+   * - placement setup, cells, SLVT
+     - +11.4 ps, 35,132, 0.1%
+     - +72.0 ps, 34,837, 0.0%
+   * - clock tree: leaves split, cells
+     - 21, 39,325
+     - 7, 38,580
+   * - clock tree: setup and hold, slow
+     - +9.5, -2.2 ps
+     - +7.2, -4.5 ps
+   * - worst register clock pin slew, slow, placement estimate
+     - 45.4 ps
+     - 43.5 ps
+   * - global route: repair rounds, setup slow, hold slow and fast
+     - one, +30.2, +5.1, +5.0 ps
+     - two, +35.3, +5.1, +5.0 ps
+   * - global route: cells, SLVT
+     - 39,894, 0.6%
+     - 39,501, 1.0%
+   * - global route: mean clk latency slow, tile clock pins slow
+     - 512.6 ps, 233.6 to 235.4 ps
+     - 606.3 ps, 313.1 to 340.2 ps
+   * - global route: worst register clock pin slew, slow
+     - 53.2 ps
+     - 87.0 ps
+
+The placement gained 60 ps of setup from the fixed views, whose clock-to-output arcs no longer carry the 5 fF load,
+and the tree needed 745 fewer cells, most of them hold buffers that the 0.80 derate on the tiles' arcs had asked for.
+
+The global route's estimate put the clock 75 to 80 ps later at the four taps than ctsA's did (236.7, 230.8, 242.9 and
+235.7 ps at the slow corner, against 160.3, 160.2, 159.8 and 162.7 ps), while the tree stage's own figures were those
+of ctsA (tile clock pins at 280.4 to 280.8 ps on the placement estimate). A probe of the two global route databases
+found the trunk's root net with 223 guide boxes over 615.6 um (21 boxes over 263.9 um in ctsA), up to M7, and its
+branches and taps likewise longer: the global router took the trunk around something that it did not have to avoid
+in ctsA. The cause has not been found. The detailed route was started on this database and was still in its first
+pass when this record was written, so its markers, the extracted clock and the later stages are not known. Whatever
+the extracted leaves and trunk give, the clock slew at global route shows that the trunk's route needs a fix before
+a clean run.
