@@ -508,8 +508,11 @@ The global route's estimate put the clock 75 to 80 ps later at the four taps tha
 235.7 ps at the slow corner, against 160.3, 160.2, 159.8 and 162.7 ps), while the tree stage's own figures were those
 of ctsA (tile clock pins at 280.4 to 280.8 ps on the placement estimate). A probe of the two global route databases
 found the trunk's root net with 223 guide boxes over 615.6 um (21 boxes over 263.9 um in ctsA), up to M7, and its
-branches and taps likewise with more and longer guides. Why the global router routed the trunk so differently on the
-new placement has not been found. The detailed route was started on this database and was still in its first
+branches and taps likewise with more and longer guides. The root buffer and both branch buffers stand where they
+stood in ctsA, but the root net's guides now fill the spine's whole height (y = 132.2 to 169.9 um, 87 boxes on M4
+and 79 on M5) where ctsA's ran straight along y = 149.3 to 150.5 um: the global router wandered the trunk through
+the spine's signal routing. Why it did so on the new placement has not been found; the trunk has no non-default rule
+in either database. Routing the trunk ahead of the signals, or fixing its route, is the next step. The detailed route was started on this database and was still in its first
 pass when this record was written, so its markers, the extracted clock and the later stages are not known. Whatever
 the extracted leaves and trunk give, the clock slew at global route shows that the trunk's route needs a fix before
 a clean run.
