@@ -125,3 +125,18 @@ The drop is 0.326% on VDD and 0.311% on VSS at 19.6 mW, the deck's windows showe
 blocks do not break, and the electrical check found no slew over its limit. Setup is met by 0.5 ps at the slow
 corner, which leaves no margin for the 4 to 6 ps that flat timing can take from a block's hold or setup. The record
 check was not compared, since this run wrote the figures that later runs compare with.
+
+Sign-off of the tile of this flow (tile-final-6)
+------------------------------------------------
+
+``make signoff-tile`` (``signoff run signoff/cgra_tile.toml -j 4``) on the tile of tile-route-7 and tile-eco-4, flow
+of commit 8b2fa22 with the views of commit de988f4, beside the top's route and a CI run, 39.8 minutes::
+
+   figures: bench_samples_per_kcycle=1000 synth_cells=25586 die_area_um2=14053 core_area_um2=13543 cell_area_um2=3454.2 wire_length_um=2.1984e+05 power_mw=19.556 period_ns=1.0172 setup_slack_ns=0.00617 hold_slack_ns=0.010215 timed_endpoints=10860 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS cgra_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The outline goal of the locked limits passed (14,053 um2), and the record check compared the figures with
+``runs/signoff.csv`` and passed (15 of 15 items). Setup is met by 6.2 ps at the slow corner (0.5 ps in tile-final-4),
+hold by 10.2 ps at the fast corner, the drop is 0.326% at 19.6 mW, the clock slew 28.1 ps, and the deck passed the
+ECO's route with the 8 ``check_drc`` markers that its nets carry. ``runs/signoff.csv`` was not rewritten: its
+figures remain those of tile-final-4 and top-signoff-6 until the clean run records both levels.

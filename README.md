@@ -15,11 +15,11 @@ scripts, the tile once and placed eight times under the top.
 The routed top of the earlier build (top-clock-1, flow of commit 6db37ae). The tile's and the placed top's pictures
 are in `doc/figures`.
 
-**Status.** Both levels have passed a whole sign-off run once: the tile in tile-final-4 and tile-final-5, the top in
-top-signoff-6 on an earlier build machine. The flow has changed since, at the causes of the earlier workarounds (see
-Status below), and this commit's flow has not yet been run from a clean checkout to a sign-off of the top, so the
-top's figures below come from the earlier build and no release is tagged. The tile has been built again on this
-commit's tile flow.
+**Status.** The tile built by this commit's flow is signed off (tile-final-6, SIGNOFF PASS). The top passed a whole
+sign-off run once (top-signoff-6) on an earlier build machine and an earlier flow. The flow has changed since, at the
+causes of the earlier workarounds (see Status below), and this commit's flow has not yet been run to a sign-off of
+the top, so the top's figures below come from the earlier build, the top is not signed off on this commit, and no
+release is tagged.
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the review table is
 `doc/design_review.rst`, and what chip integration needs is in `doc/integration.rst`. Run records are in `runs/`, with
@@ -27,16 +27,17 @@ the table of runs in `runs/runs.csv`, and `runs/signoff.csv` holds the figures o
 
 ## Targets and results
 
-The RTL is that of commit d679b88, frozen (see the specification's Verification section). The tile's figures come
-from tile-final-4 (flow of commit 307a8e6), which rebuild-1 repeated at commit 28b1239 (tile-final-5). The top's come
+The RTL is that of commit d679b88, frozen (see the specification's Verification section). The tile's timing and size
+figures come from tile-final-6, the whole sign-off run (SIGNOFF PASS, 29 checks) on the tile of this commit's tile
+flow; its other figures are the same in tile-final-4 (flow of commit 307a8e6) and tile-final-6. The top's come
 from the flow of commit 6db37ae: top-place-10, top-cts-7, top-route-8, top-eco-3, top-clock-1 and top-vt-2, the whole
 sign-off run top-signoff-6 and the own checks own-checks-5. The targets are the specification's, at SS, 0.63 V,
 100 C with 5% OCV (hold at FF too).
 
 | Target | Specification | Tile | Top | Runs |
 |---|---|---|---|---|
-| core clock | 983.04 MHz (1017.25 ps), 30 ps setup uncertainty | +0.5 ps at the slow corner, extracted | +22.7 ps at SS, +154.0 ps at TT, +194.1 ps at FF, extracted (egress arbiter) | tile-final-4, top-signoff-6 |
-| hold | met at FF with 8 ps uncertainty | +9.5 ps, extracted | +3.7 ps at FF, +11.8 ps at TT, +20.7 ps at SS, extracted, both modes | tile-final-4, top-signoff-6 |
+| core clock | 983.04 MHz (1017.25 ps), 30 ps setup uncertainty | +6.2 ps at the slow corner, extracted | +22.7 ps at SS, +154.0 ps at TT, +194.1 ps at FF, extracted (egress arbiter) | tile-final-6, top-signoff-6 |
+| hold | met at FF with 8 ps uncertainty | +10.2 ps, extracted | +3.7 ps at FF, +11.8 ps at TT, +20.7 ps at SS, extracted, both modes | tile-final-6, top-signoff-6 |
 | AHB-Lite clock | 400 MHz, asynchronous, 75 ps uncertainty | n/a | met, extracted (setup and hold; 122 crossings listed and passed) | top-signoff-6 |
 | scan shift | 100 MHz | timed in sign-off (shift mode), every chain shifted in simulation | 36 chains shifted in simulation in the final netlists; shift mode timed and met | tile-final-4, own-checks-5, top-signoff-6 |
 | throughput | 1000 samples per kcycle | 1000, every overflow and drop flag clear | (same bench) | bench `+test=workload` |
@@ -49,7 +50,7 @@ sign-off run top-signoff-6 and the own checks own-checks-5. The targets are the 
 | supply | bumps on a 50 um pitch, VDD and VSS alternating | grid of M1 and M2 rails, M5 and M6 straps | 60 bump pads in a checkerboard, each three 3 um M9 bars across a 16 um square, joined by the net's straps | top-grid-5 |
 | static IR | 3% per rail in every tile instance at 1.25 times peak; 0.4% in the tile at the workload | 0.326% (VDD), 0.311% (VSS) at 19.6 mW | worst 1.28% (u_tile1, VSS) at 1.25 times the workload, the top's drop at the instance pins plus the tile's own; 0.76% (VSS) and 0.68% (VDD) at the top alone in sign-off | own-checks-5, top-signoff-6 |
 | DRC and LVS | no class of error beyond a stock block's | clean | DRC passed (282 of 1,410 windows, no rule beyond a stock block's); LVS passed (metal traced to every pin, wells tapped) | tile-final-4, top-signoff-6 |
-| size | about 23,000 cells per tile, 16,500 at the top | 25,586 synthesized, 27,335 routed | 34,768 synthesized (size check passed), 39,903 routed | first synthesis, tile-final-4, top-signoff-6 |
+| size | about 23,000 cells per tile, 16,500 at the top | 25,586 synthesized, 27,341 placed | 34,768 synthesized (size check passed), 39,903 routed | first synthesis, tile-final-6, top-signoff-6 |
 | function | bench, coverage and mutants | 12 of 12 runs pass; coverage and mutants pass | 12 of 12 runs pass; lines 98.8%, branches 98.3%; mutants 93.3% (28 of 30) and 100% in control; gate-level simulation of the synthesized and final netlists passed; rtl check passed | tile-final-4, top-signoff-6 |
 
 ## Status
@@ -63,8 +64,10 @@ Closed at this commit:
 - the RTL of both levels at full size, frozen at commit d679b88; the testbench (twelve runs, about 20 s on RTL);
   coverage and mutants in CI
 - constraints of both levels in both modes
-- the tile's outline in its locked limits: `signoff run signoff/cgra_tile.toml --only goals,lock,placement` passes
-  at 14,053 um2 (the goal is 13,600 to 14,100)
+- the tile on this commit's flow: its route stage repairs slew 10% inside the limit, its ECO (three buffers and one
+  SLVT swap) routes only its 23 nets in 9.8 minutes, and its whole sign-off run passes (tile-final-6: SIGNOFF PASS,
+  29 checks, setup +6.2 ps, hold +10.2 ps, the outline goal of its locked limits at 14,053 um2); its hand-off set
+  passes every check and prints its manifest (handoff-2)
 - the top builds the same way twice on one machine: a second build (detB) gave databases equal byte for byte to
   rebuild-1's through global route, and the same 13,937 markers after the first detailed pass; the global route
   stage on 6 of the 15 processors gave the same database (`runs/rebuild.rst`)
@@ -98,6 +101,14 @@ Open:
   top repeats exactly, the processor count is not the cause, and the earlier databases are gone, so the stage where
   the machines part was not found; that a differing build still reaches SIGNOFF PASS through the scripted ECO stages
   has not been shown
+- the top on this commit's flow (top-route-9) reached global route with +35.3 ps of setup and +5.0 ps of hold, but
+  the global router wandered the clock trunk's root net across the spine's whole height, and the estimate put the
+  taps 75 to 80 ps later and a register clock pin at 87.0 ps (`runs/top-route.rst`); its detailed route was still
+  running at this commit
+- the tile views' setup checks at the tile's inputs are scalars at zero input slew and read up to 12 ps optimistic at
+  the slow corner (`runs/tile-views.rst`); the flat timing check (`scripts/own_flat_timing.tcl`) reads the tiles'
+  SPEF with `-path`, which leaves every net across a tile's edge without its wire, so its earlier figures at the
+  tiles' edges (own-checks-5) were timed without those wires
 - the router's `check_drc` lists markers that the router itself and sign-off's DRC pass (480 in the tile's route
   stage database, 8 more after the tile's ECO route); the ECO lists them and leaves them to sign-off's DRC
 - weaknesses: the top's size (34,768 cells against the plan's 16,500, most of it in the flop-array FIFOs); two mutant
