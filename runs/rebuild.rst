@@ -155,3 +155,43 @@ database, beside the tile's route and other runs. Its progress lines and its cou
 
 The top's build therefore repeats exactly on one machine through the first detailed pass, at the pinned thread
 count.
+
+Stage times on this machine
+---------------------------
+
+Each flow stage now appends its start and end to ``build/stage_times.txt``. The times below come from the runs of
+tile-route-7 to tile-final-6 and top-route-9, not from a clean build: most stages ran beside other runs (the top's
+detailed route trial, the tile's sign-off, CI), and the top's detailed route, ECO, Vt stage, finish, views, sign-off
+and own checks had not run when this was written. They show where the hours go; the clean run's table replaces them.
+
+.. list-table:: Wall time of the stages, minutes
+   :header-rows: 1
+
+   * - Stage
+     - Tile
+     - Top
+   * - synthesis
+     - under 1 (not logged)
+     - about 1 (not logged)
+   * - floorplan, grid, scan insertion
+     - 0.3, 0.8, 0.2
+     - 0.1, 3.4, 1.4 (scan after placement)
+   * - placement, stitching
+     - 5.0, 0.3
+     - 5.6
+   * - clock tree
+     - 4.6
+     - 5.1
+   * - route (global route and repair, detailed route)
+     - 88.0, beside the top's first detailed pass; 27.5 alone in rebuild-1
+     - 16.8 for the global route; the detailed route took 77 to 104 minutes for its first pass in rebuild-1 and
+       detB, beside other runs
+   * - extraction, ECO
+     - 0.5, 9.8
+     - not run
+   * - finish, three views
+     - 2.5, 6.0 (one after the other)
+     - not run
+   * - sign-off
+     - 39.8 at -j 4
+     - not run (about 35 to 45 minutes on the earlier machine without drc's full time)
