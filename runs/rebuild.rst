@@ -194,4 +194,4 @@ and own checks had not run when this was written. They show where the hours go; 
      - not run
    * - sign-off
      - 39.8 at -j 4
-     - not run (about 35 to 45 minutes on the earlier machine without drc's full time)
+     - not run (35 to 45 minutes in all on the earlier machine, runs top-signoff-3 to top-signoff-6)

@@ -182,7 +182,7 @@ the east one, so the arbiter sees about 60 ps of skew in the wrong direction on 
 ``count[3]`` of FIFO 5 to ``arb_data[11]``.
 
 Detailed route and the top's sign-off run (top-route-3, top-signoff-1)
----------------------------------------------------------------------
+----------------------------------------------------------------------
 
 Detailed routing of run top-route-3 (8 threads, beside the tile's ECO for its first half hour) took 48.9 minutes for
 its first pass::

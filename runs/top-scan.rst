@@ -1,5 +1,5 @@
 Top scan insertion
-=================
+==================
 
 ``flow/top_scan.tcl`` (``make top-scan``) works on the placed top. Every
 DFFHQN of the top is rebuilt as the SDFH of the same drive and Vt, under its
