@@ -220,15 +220,15 @@ The route stage is split. ``flow/top_route.tcl`` (``make top-groute``) writes ``
 repair and antennas, and ``flow/top_detail.tcl`` (``make top-route``) routes it in detail and writes a marker
 report after every pass.
 
-=====================================  ========  ========  ========  ========
-Point (runs top-place-9 to top-route-5)  Setup     Setup     Hold      Hold
-                                       slow      fast      slow      fast
-=====================================  ========  ========  ========  ========
-placement                              +18.1
-after the tree (top-cts-6)             +9.6      +182.7    +11.4     +4.2
-global route, before repair            +17.5     +203.1    -7.7      -7.8
-global route, after repair             -44.9     +186.6    -2.3      +1.5
-=====================================  ========  ========  ========  ========
+=========================================  ========  ========  ========  ========
+Point (runs top-place-9 to top-route-5)    Setup     Setup     Hold      Hold
+                                           slow      fast      slow      fast
+=========================================  ========  ========  ========  ========
+placement                                  +18.1
+after the tree (top-cts-6)                 +9.6      +182.7    +11.4     +4.2
+global route, before repair                +17.5     +203.1    -7.7      -7.8
+global route, after repair                 -44.9     +186.6    -2.3      +1.5
+=========================================  ========  ========  ========  ========
 
 The rows are 39.8% full after the tree. The global route has no overflow (M4 at 32.7% of its resources, the
 highest). Before repair the four clock taps arrived at 172.4, 172.4, 162.5 and 159.4 ps (slow), so the west branch
