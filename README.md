@@ -64,6 +64,8 @@ Closed at this commit:
 - the RTL of both levels at full size, frozen at commit d679b88; the testbench (twelve runs, about 20 s on RTL);
   coverage and mutants in CI
 - constraints of both levels in both modes
+- `make ci` passed (12 of 12) on clean clones of commits 8b2fa22 and 79dbda6 with an empty HOME, in 28 and 30
+  minutes beside flow runs; the commits after 79dbda6 change run records, documents and this README only
 - the tile on this commit's flow: its route stage repairs slew 10% inside the limit, its ECO (three buffers and one
   SLVT swap) routes only its 23 nets in 9.8 minutes, and its whole sign-off run passes (tile-final-6: SIGNOFF PASS,
   29 checks, setup +6.2 ps, hold +10.2 ps, the outline goal of its locked limits at 14,053 um2); its hand-off set
