@@ -858,7 +858,9 @@ along the spine with a tap at each tile column. Each tile's clock pin is a sink 
 delay from its timing view, and the top's registers are balanced to the tiles' registers. The tile ports are
 registered on both sides of the boundary, and the skew between the levels only has to stay within the slack of a
 boundary path. ``hclk`` enters at the north edge and feeds the AHB slave and its synchronizers in the middle of the
-spine. The timing views are written one corner per session.
+spine. A clock leaf whose register pins would exceed 45 ps at the slow corner on the placement estimate gets a
+second driver in the tree stage, before routing, to keep every register clock pin inside the clock slew limit once
+extracted. The timing views are written one corner per session.
 
 Port timing and clock latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
