@@ -118,8 +118,8 @@ Open:
   models have no output delay; drc ran on 282 of the top's 1,410 windows (the sign-off's sampling); both SDC files
   source the sign-off installation's `sdc.tcl`, so the hand-off SDC cannot be read without it; the tile's hand-off
   netlist keeps its fill and tap cells, which have no timing view; the top's grid stage warns that it put no M6 to
-  M7 via at 48 VSS crossings, all at x = 361.368 um where the column-3 tiles' straps begin (PDN-0110, an overlap
-  of 4 nm), not examined further, though sign-off's grid and IR checks passed on the earlier build; the top's LEF has VDD and VSS pins only as small edge stubs, not at the M9 bump pads, so the chip team
+  M7 via at 48 VSS crossings, all at x = 361.368 um where the column-3 tiles' straps begin (PDN-0110, on an intersection
+  4 nm wide), not examined further, though sign-off's grid and IR checks passed on the earlier build; the top's LEF has VDD and VSS pins only as small edge stubs, not at the M9 bump pads, so the chip team
   takes the bump sites from the bump list
 
 ## Building and testing
