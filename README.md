@@ -77,7 +77,7 @@ Closed at this commit:
   split stage after the ECO is gone; the global route stage repairs setup 35 ps inside the period (trial ctsA:
   register clock pin slew 53.2 ps at global route against 114.0, setup +30.2 ps; `runs/top-cts.rst`)
 - ECOs route only the nets they change, with every other wire held as special wiring (`scripts/eco_route.tcl`,
-  `runs/eco-route.rst`)
+  `runs/eco-route.rst`); used by the tile's ECO (tile-eco-4), not yet run in the top's
 - the tile's views: the cause of the tile-edge hold error that flat timing showed is found and fixed
   (`runs/tile-views.rst`): the SDC's 5 fF output load was in every clock-to-output arc, each output had only its
   latest path, and the checks lost the constraints' derates; the top's flow no longer times the tiles' arcs at 0.80
@@ -118,9 +118,10 @@ Open:
   models have no output delay; drc ran on 282 of the top's 1,410 windows (the sign-off's sampling); both SDC files
   source the sign-off installation's `sdc.tcl`, so the hand-off SDC cannot be read without it; the tile's hand-off
   netlist keeps its fill and tap cells, which have no timing view; the top's grid stage warns that it put no M6 to
-  M7 via at 48 VSS crossings, all at x = 361.368 um where the column-3 tiles' straps begin (PDN-0110, on an intersection
-  4 nm wide), not examined further, though sign-off's grid and IR checks passed on the earlier build; the top's LEF has VDD and VSS pins only as small edge stubs, not at the M9 bump pads, so the chip team
-  takes the bump sites from the bump list
+  M7 via at 48 VSS crossings, all at x = 361.368 um where the column-3 tiles' straps begin (PDN-0110, on an
+  intersection 4 nm wide), not examined further, though sign-off's grid and IR checks passed on the earlier build;
+  the top's LEF has VDD and VSS pins only as small edge stubs, not at the M9 bump pads, so the chip team takes the
+  bump sites from the bump list
 
 ## Building and testing
 
