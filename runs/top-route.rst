@@ -511,8 +511,12 @@ found the trunk's root net with 223 guide boxes over 615.6 um (21 boxes over 263
 branches and taps likewise with more and longer guides. The root buffer and both branch buffers stand where they
 stood in ctsA, but the root net's guides now fill the spine's whole height (y = 132.2 to 169.9 um, 87 boxes on M4
 and 79 on M5) where ctsA's ran straight along y = 149.3 to 150.5 um: the global router wandered the trunk through
-the spine's signal routing. Why it did so on the new placement has not been found; the trunk has no non-default rule
-in either database. Routing the trunk ahead of the signals, or fixing its route, is the next step. The detailed route was started on this database and was still in its first
+the spine's signal routing. A probe that ran only the stage's first global route (3 threads) on each tree database
+gave the same picture: on ctsA's the root net runs in a few long M6 guides, on top-route-9's in a staircase of short
+M4 and M5 guides, three gcells of M4 to each M5 hop. The grid's M6 shapes inside the spine are the same in both
+databases (12 boxes, 820.1 um2), and the trunk has no non-default rule in either. Why the router leaves M6 on the new
+placement has not been found. Routing the trunk ahead of the signals, or fixing its route on M6 and M7, is the next
+step. The detailed route was started on this database and was still in its first
 pass when this record was written, so its markers, the extracted clock and the later stages are not known. Whatever
 the extracted leaves and trunk give, the clock slew at global route shows that the trunk's route needs a fix before
 a clean run.
