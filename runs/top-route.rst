@@ -516,7 +516,8 @@ gave the same picture: on ctsA's the root net runs in a few long M6 guides, on t
 M4 and M5 guides, three gcells of M4 to each M5 hop. The grid's M6 shapes inside the spine are the same in both
 databases (12 boxes, 820.1 um2), and the trunk has no non-default rule in either. Why the router leaves M6 on the new
 placement has not been found. Routing the trunk ahead of the signals, or fixing its route on M6 and M7, is the next
-step. The detailed route was started on this database and was still in its first
-pass when this record was written, so its markers, the extracted clock and the later stages are not known. Whatever
+step. The detailed route on this database, beside a CI run and probes, ended its first pass with 18,603 markers after
+63.6 minutes (13,937 in rebuild-1), and was in its second pass when this record was written, so its end, the
+extracted clock and the later stages are not known. Whatever
 the extracted leaves and trunk give, the clock slew at global route shows that the trunk's route needs a fix before
 a clean run.
