@@ -860,7 +860,9 @@ registered on both sides of the boundary, and the skew between the levels only h
 boundary path. ``hclk`` enters at the north edge and feeds the AHB slave and its synchronizers in the middle of the
 spine. A clock leaf whose register pins would exceed 45 ps at the slow corner on the placement estimate gets a
 second driver in the tree stage, before routing, to keep every register clock pin inside the clock slew limit once
-extracted. The timing views are written one corner per session.
+extracted. The clock nets are routed before the signals, global and detailed, on their own, and their wires are
+held as fixed wiring while the signals are routed, so that the global router's rip-up and reroute in the congested
+spine cannot move the trunk off its straight line. The timing views are written one corner per session.
 
 Port timing and clock latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -55,6 +55,7 @@ $(TOP_DIR)/cts.hash: FORCE | $(TOP_TILE_VIEWS)
 
 $(TOP_DIR)/groute.hash: FORCE | $(TOP_TILE_VIEWS)
 	@scripts/stamp $@ "$(DONT_USE_CELLS) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS)" $(TOP_BACK_SETUP) flow/top_route.tcl scripts/top_back_ports.tcl \
+	  scripts/top_clock_route.tcl scripts/eco_route.tcl scripts/top_back_droute.tcl \
 	  scripts/top_back_report.tcl scripts/top_back_balance.tcl $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 $(TOP_DIR)/route.hash: FORCE | $(TOP_TILE_VIEWS)

@@ -23,6 +23,12 @@ set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4-M7 0.15
 set_global_routing_layer_adjustment M8 1.0
 
+# clock nets first
+# The clock nets are routed alone and held while the signals are routed and
+# repaired (scripts/top_clock_route.tcl).
+source scripts/top_clock_route.tcl
+clock_route_first $out_dir/8_route_clock.spef
+
 # global route
 global_route -congestion_iterations 20 -allow_congestion -verbose \
   -congestion_report_file $out_dir/reports/8_route_congestion.rpt
@@ -141,6 +147,9 @@ if {[llength $ports] > 0} {
     error "route: ports still without a buffer: [lmap bterm $left {$bterm getName}]"
   }
 }
+# The held lines lie over cells, which the placement check reads as blocked
+# layers, so the clock nets get their guides back first.
+clock_route_release
 check_placement -verbose
 write_stage_report 8_route_global
 

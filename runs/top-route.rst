@@ -521,3 +521,55 @@ step. The detailed route on this database, beside a CI run and probes, ended its
 extracted clock and the later stages are not known. Whatever
 the extracted leaves and trunk give, the clock slew at global route shows that the trunk's route needs a fix before
 a clean run.
+
+Trunk probes on top-route-9's tree database
+-------------------------------------------
+
+Each probe loaded top-route-9's ``7_cts.odb`` and ran the route stage's first global route (3 or 4 threads), then
+read the trunk's guides and the four tap arrivals on the global route's estimate:
+
+.. list-table:: Trunk probes (slow corner taps, before any repair)
+   :header-rows: 1
+
+   * - Probe
+     - Root net guides
+     - Taps, slow
+     - Setup, hold slow
+   * - as the stage (clock layers M4 to M7)
+     - 223 boxes, 615.6 um, M4 87, M5 79, M6 39
+     - 236.7, 230.8, 242.9, 235.7 ps
+     - -59.8, -46.8 ps
+   * - nondefault rule of double spacing on the seven trunk nets
+     - 206 boxes, 596.2 um, M4 147, M5 50, no M6
+     - 245.9, 243.9, 252.0, 247.2 ps
+     - -48.8, -30.2 ps
+   * - clock layers M6 to M7 (the layer range binds the clock nets that drive no register)
+     - not finished: overflow left after all 20 extra iterations, stopped
+     -
+     -
+   * - clock nets routed alone (``set_nets_to_route``)
+     - 28 boxes, 275.3 um, M4 14, M5 5
+     - 169.3, 169.9, 173.2, 171.9 ps (with a part of the signals routed after)
+     - 
+
+The stage's global route starts with overflow in the spine and needs eleven extra iterations to remove it (one in
+ctsA's run), and its rip-up and reroute moves the trunk with the signals. Routed alone, the clock nets keep the
+straight trunk. ``set_nets_to_route`` only adds nets to a list, so it cannot route the signals after the clock nets
+without routing the clock nets again (the second call of the probe routed both, and found only 13,793 nets, since
+names of bus bits did not resolve), and the global router has no other way to keep one net's route fixed while it
+routes the rest.
+
+A first version routed the clock nets global and detailed before the signals, with every other net set aside as
+special, and held their wires as special wiring. The detailed router's two first passes over the whole die took
+50.4 minutes for the 1,636 clock nets alone (2,735 and then 50 markers: cut spacing on V3 and V4, metal spacing and
+end-of-line keep-out), and the stage stopped on its own 20-minute budget before a repair step. Holding the nets as
+special also cost the timer their wires: ``estimate_parasitics -global_routing`` drops the parasitics of every net
+that the global router did not route (taps at 38.8 ps), and reading the clock nets' SPEF afterwards replaced the
+signals' parasitics (38,002 drivers unannotated). Both were seen in probes on top-route-9's tree database.
+
+The route stage now routes the clock nets alone in the global router only (11 s) and holds them through the
+signals' global route and repair rounds as special nets with one line of the layer's width along each guide, which
+the global router takes as blockage of about one track. Each held clock net gets its routed wire capacitance as a
+``set_load``. Without the wire resistance the taps read 123.1 to 123.2 ps against 175.4 to 176.1 ps on the clock
+nets' own routed estimate, an offset common to the whole tree, and the spread of the four taps stays under 1 ps. The
+guides are given back before the detailed route, which routes the clock nets with the signals.
