@@ -48,6 +48,11 @@ step designs python3 scripts/design_json.py --check
 step signoff_tile_rtl signoff run signoff/cgra_tile.toml --only "$SIGNOFF_RTL_CHECKS" -j "$NUM_THREADS" --out "$out/signoff_tile_rtl"
 step signoff_top_rtl signoff run signoff/cgra_top.toml --only "$SIGNOFF_RTL_CHECKS" -j "$NUM_THREADS" --out "$out/signoff_top_rtl"
 
+# clock gates against their root clocks
+# The check binds itself to every ICG cell, which sign-off's bench rules forbid, so the bench runs here a
+# second time with it.
+step gate_clocks python3 scripts/own_gate_clocks.py --work "$out/gate_clocks" --threads "$NUM_THREADS"
+
 # flow through placement of the tile, and the top's synthesis
 step tile_place make tile-place
 step top_synth make synth-top check-sdc

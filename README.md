@@ -114,7 +114,8 @@ Open:
 - the router's `check_drc` lists markers that the router itself and sign-off's DRC pass (480 in the tile's route
   stage database, 8 more after the tile's ECO route); the ECO lists them and leaves them to sign-off's DRC
 - weaknesses: the top's size (34,768 cells against the plan's 16,500, most of it in the flop-array FIFOs); two mutant
-  survivors that no zero-delay RTL simulation can show (`runs/top-mutants.rst`); the scan shift simulation's flop
+  survivors that sign-off's bench cannot show (`runs/top-mutants.rst`), the first of them caught only by the gate
+  clock check that `make ci` runs beside sign-off; the scan shift simulation's flop
   models have no output delay; drc ran on 282 of the top's 1,410 windows (the sign-off's sampling); both SDC files
   source the sign-off installation's `sdc.tcl`, so the hand-off SDC cannot be read without it; the tile's hand-off
   netlist keeps its fill and tap cells, which have no timing view; the top's grid stage warns that it put no M6 to
@@ -132,7 +133,7 @@ contain. Nothing else is installed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model, assembler and case checks, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow through the tile's placement and the top's synthesis, the floorplan check, and `signoff run --early` at both levels |
+| `make ci` | the test command: model, assembler and case checks, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bench again with the gate clock check, the flow through the tile's placement and the top's synthesis, the floorplan check, and `signoff run --early` at both levels |
 | `make synth` | synthesis of both levels |
 | `make tile-place`, `make top-place` | the flow of each level through detailed placement |
 | `make top-groute`, `make top-route` | the top's global route with its repair and port buffers, and its detailed route in single steps (the router's two first passes, then repair passes at the markers) |
