@@ -125,7 +125,11 @@ source scripts/eco_route.tcl
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 if {$edited && [llength $changed] > 0} {
   route_changed_nets $changed $out_dir/reports/8_eco_drc.rpt $::env(TOP_ROUTE_BUDGET)
-  set markers 0
+  # markers that the route stage left lie among the held nets, out of reach
+  # of the route above
+  if {$markers > 0} {
+    set markers [route_in_steps open $out_dir/reports/8_eco_drc.rpt $::env(TOP_ROUTE_BUDGET)]
+  }
   check_antennas -report_file $out_dir/reports/8_eco_antenna.rpt
 } elseif {$markers > 0} {
   set markers [route_in_steps open $out_dir/reports/8_eco_drc.rpt $::env(TOP_ROUTE_BUDGET)]

@@ -573,3 +573,51 @@ the global router takes as blockage of about one track. Each held clock net gets
 ``set_load``. Without the wire resistance the taps read 123.1 to 123.2 ps against 175.4 to 176.1 ps on the clock
 nets' own routed estimate, an offset common to the whole tree, and the spread of the four taps stays under 1 ps. The
 guides are given back before the detailed route, which routes the clock nets with the signals.
+
+top-route-10: clock nets routed first
+-------------------------------------
+
+Flow of commit cb263ca from top-route-9's tree database (12 threads). The clock-only global route took 11 s for
+1,636 nets and 44,080 um, the held lines came to 33,159 um, and the signals' global route needed three extra
+iterations (eleven in top-route-9) and ended without overflow::
+
+   M4              910316        281466           30.92%             0 /  0 /  0
+   M6              613316        170571           27.81%             0 /  0 /  0
+   Total          4719267        860776           18.24%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 572297 um
+
+.. list-table:: Global route stage, top-route-9 against top-route-10
+   :header-rows: 1
+
+   * - Figure
+     - top-route-9
+     - top-route-10
+   * - extra iterations, wire
+     - 11, 650,480 um in all
+     - 3, 572,297 um of signals and 44,080 um of clock nets
+   * - setup and hold slow before repair
+     - not kept
+     - -4.1, -15.2 ps
+   * - repair rounds, setup slow, hold slow and fast
+     - two, +35.3, +5.1, +5.0 ps
+     - one, +25.5, +5.0, +5.3 ps
+   * - cells, SLVT
+     - 39,501, 1.0%
+     - 38,797, 0.3%
+   * - taps, slow
+     - 236.7, 230.8, 242.9, 235.7 ps
+     - 123.2, 123.2, 123.1, 123.1 ps (wire capacitance only)
+   * - worst register clock pin slew, slow
+     - 87.0 ps
+     - 41.3 ps (wire capacitance only)
+   * - stage time
+     - 16.8 min
+     - 5.4 min
+
+The clock figures of top-route-10 rest on the held nets' wire capacitance without their resistance, so they read
+early and fast by about 50 ps at the taps; the extracted figures come after the detailed route. The first round left
+setup at +25.5 ps, inside the 35 ps it aims for but above zero, so no second round ran.
+
+Two trials before it failed and were changed: the first routed the clock nets in detail before the signals and
+stopped on its own time budget (above), and the second held the clock lines through the placement check, which
+reported them as blocked layers over 8,210 cells (DPL-0033), so the guides are now given back before that check.

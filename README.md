@@ -103,10 +103,12 @@ Open:
   top repeats exactly, the processor count is not the cause, and the earlier databases are gone, so the stage where
   the machines part was not found; that a differing build still reaches SIGNOFF PASS through the scripted ECO stages
   has not been shown
-- the top on this commit's flow (top-route-9) reached global route with +35.3 ps of setup and +5.0 ps of hold, but
-  the global router wandered the clock trunk's root net across the spine's whole height, and the estimate put the
-  taps 75 to 80 ps later and a register clock pin at 87.0 ps (`runs/top-route.rst`); its detailed route's first pass
-  left 18,603 markers after 63.6 minutes (13,937 in rebuild-1), and the route was still running at this commit
+- the top's global route stage now routes the clock nets alone and holds them while the signals route, because the
+  router's rip-up had moved the trunk into a staircase across the spine (top-route-9: taps 75 to 80 ps late, a
+  register clock pin at 87.0 ps); on the same tree (top-route-10) the taps lie within 0.1 ps and the worst register
+  clock pin reads 41.3 ps, with setup +25.5 ps and hold +5.0 ps after one repair round, though these clock figures
+  count the clock wires' capacitance without their resistance (`runs/top-route.rst`); its detailed route was running
+  at this commit
 - the tile views' setup checks at the tile's inputs are scalars at zero input slew and read up to 12 ps optimistic at
   the slow corner (`runs/tile-views.rst`); the flat timing check (`scripts/own_flat_timing.tcl`) reads the tiles'
   SPEF with `-path`, which leaves every net across a tile's edge without its wire, so its earlier figures at the
