@@ -120,18 +120,15 @@ if {$setup < 0 || $hold < 0 || $slews > 0 || $loads > 0 || [llength $ports] > 0}
 # Only the changed nets are routed, with every other wire held as fixed special
 # wiring (scripts/eco_route.tcl). Routing them among the kept wires in single
 # steps visited the whole die, 29 minutes for 87 nets in top-eco-3. Markers that
-# the route stage left are repaired by the route stage's own repair steps.
+# the route stage left lie among the held wires, out of that route's reach, so
+# with any such marker the changed nets are routed among the kept wires in one
+# open step whose repairs also take the old markers.
 source scripts/eco_route.tcl
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
-if {$edited && [llength $changed] > 0} {
+if {$edited && [llength $changed] > 0 && $markers == 0} {
   route_changed_nets $changed $out_dir/reports/8_eco_drc.rpt $::env(TOP_ROUTE_BUDGET)
-  # markers that the route stage left lie among the held nets, out of reach
-  # of the route above
-  if {$markers > 0} {
-    set markers [route_in_steps open $out_dir/reports/8_eco_drc.rpt $::env(TOP_ROUTE_BUDGET)]
-  }
   check_antennas -report_file $out_dir/reports/8_eco_antenna.rpt
-} elseif {$markers > 0} {
+} elseif {$markers > 0 || ($edited && [llength $changed] > 0)} {
   set markers [route_in_steps open $out_dir/reports/8_eco_drc.rpt $::env(TOP_ROUTE_BUDGET)]
   check_antennas -report_file $out_dir/reports/8_eco_antenna.rpt
 }

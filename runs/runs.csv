@@ -94,3 +94,4 @@ handoff-2,handoff,,,,,,,"make handoff-tile on tile-final-6 with the fixed views:
 tile-final-6,signoff,6.2,,10.2,,0,,"whole tile sign-off on the flow of commit 8b2fa22 with the views of de988f4: SIGNOFF PASS, 29 passed, goals (outline 14,053 um2) included, 39.8 min at -j 4"
 top-route-9-global,route,35.3,0.0,5.0,0,18603,,"flow of commit de988f4 on tile-final-6: global route with two repair rounds, 39,501 cells, 1.0% SLVT; the clock trunk staircases on M4 and M5 (taps 75 to 80 ps later than ctsA, clock pin 87.0 ps); first detailed pass 18,603 markers in 63.6 min"
 top-route-10-global,route,25.5,0.0,5.0,0,,,"flow of commit cb263ca on top-route-9's tree: clock nets globally routed alone and held as lines while the signals route; 3 extra iterations, 38,797 cells, 0.3% SLVT, clock pin 41.3 ps and taps within 0.1 ps on wire capacitance only, 5.4 min"
+top-route-10,route,,,,0,413,,"detailed route in single steps: 23,200 markers after the first pass (62.6 min), 4,923 after the second (139.4 min), 413 after one repair step when the 150-minute budget ended; 534,833 um, 485,438 vias; stage 180 min"

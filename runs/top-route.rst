@@ -621,3 +621,19 @@ setup at +25.5 ps, inside the 35 ps it aims for but above zero, so no second rou
 Two trials before it failed and were changed: the first routed the clock nets in detail before the signals and
 stopped on its own time budget (above), and the second held the clock lines through the placement check, which
 reported them as blocked layers over 8,210 cells (DPL-0033), so the guides are now given back before that check.
+
+Detailed route of top-route-10 (12 threads, beside a CI run on 3 threads for its first 45 minutes)::
+
+   droute: step 0 (7 0 3 8 0 8 0.95 1 true), 23200 markers, 62.6 min
+   droute: step 1 (7 -2 3 8 8 8 0.95 1 true), 4923 markers, 139.4 min
+   droute: step 2 (7 0 8 8 32 16 0.95 0 false), 413 markers, 179.0 min
+   droute: time budget of 150 min spent, 413 markers left
+
+The stage took 180 minutes and wrote 534,833 um of wire (M2 62,890, M3 98,499, M4 172,945, M5 75,790, M6 101,514,
+M7 23,194) and 485,438 vias. All 413 markers lie in the spine: 133 end-of-line keep-out, 80 cut spacing, 61 metal
+spacing, 54 shorts and 54 rechecks, most on M2 (153), M3 (90), M4 (65) and V4 (63); 83 of the 685 marker sources are
+clock nets. The first pass left more markers than on the earlier trees (18,603 in top-route-9, 13,937 in rebuild-1,
+14,284 in top-route-8 on the earlier machine), and each pass took more than twice as long as top-route-8's on the
+earlier machine (27.1 and 41.4 minutes there). Why the first pass finds more markers with the clock nets routed first
+was not examined; the held lines reserve a track only where a clock guide runs over more than one gcell, so the
+clock nets' pin access on M2 and M3 is not reserved. The ECO stage routes on from this database.
