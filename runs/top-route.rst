@@ -637,3 +637,21 @@ clock nets. The first pass left more markers than on the earlier trees (18,603 i
 earlier machine (27.1 and 41.4 minutes there). Why the first pass finds more markers with the clock nets routed first
 was not examined; the held lines reserve a track only where a clock guide runs over more than one gcell, so the
 clock nets' pin access on M2 and M3 is not reserved. The ECO stage routes on from this database.
+
+Extracted (the ECO stage's first figures on top-route-10's routed database, slow and fast corners)::
+
+   setup_wns_ps_slow -34.1
+   hold_wns_ps_fast -3.1
+   clk_latency_mean_ps_slow 508.1
+   tile_pin_latency_min_ps_slow 238.4
+   tile_pin_latency_max_ps_slow 243.9
+   clock_pin_slew_ps 46.7
+
+The worst register clock pin slew is 46.7 ps at the slow corner with extracted wires (the specification's limit is
+60 ps at TT), and the eight tile clock pins lie within 5.5 ps of each other. Setup fails by 34.1 ps (TNS -227.7 ps)
+on the egress arbiter's data register (``u_egress/arb_data``) as in every earlier build, hold by 3.1 ps at the fast
+corner, and 148 register pins of five nets exceed the slew limit (``u_egress/g_fifo[6]``, 385 ps against 320 ps).
+The ECO stage inserted five buffers for slew, repaired setup to +2.2 ps on its own estimate with seven Vt swaps and
+17 pin swaps, added eight hold buffers, and removed the wires of 64 nets. Since the route stage left 413 markers,
+it routes them in one open step with the route stage's repairs; that step was running when this record was
+written.

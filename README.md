@@ -64,8 +64,9 @@ Closed at this commit:
 - the RTL of both levels at full size, frozen at commit d679b88; the testbench (twelve runs, about 20 s on RTL);
   coverage and mutants in CI
 - constraints of both levels in both modes
-- `make ci` passed (12 of 12) on clean clones of commits 8b2fa22 and 79dbda6 with an empty HOME, in 28 and 30
-  minutes beside flow runs; the commits after 79dbda6 change run records, documents and this README only
+- `make ci` passed (13 of 13, the gate clock check included) on a clean clone of commit 3c98da4 with an empty
+  HOME, in 44 minutes on 3 threads beside the top's detailed route; the later commits change the top's ECO stage,
+  run records and this README
 - the tile on this commit's flow: its route stage repairs slew 10% inside the limit, its ECO (three buffers and one
   SLVT swap) routes only its 23 nets in 9.8 minutes, and its whole sign-off run passes (tile-final-6: SIGNOFF PASS,
   29 checks, setup +6.2 ps, hold +10.2 ps, the outline goal of its locked limits at 14,053 um2); its hand-off set
@@ -92,23 +93,26 @@ Closed at this commit:
 
 Open:
 
-- the clean run: `make signoff` from a clean checkout of this commit has not been run to its end. The top has not
-  been routed on this commit's flow, so its ECO, Vt stage, finish, views, sign-off and own checks, the hand-off of
-  the top, the comparison of every tile-boundary path between views and flat timing (`scripts/own_tile_edge.tcl`,
+- the clean run: `make signoff` from a clean checkout of this commit has not been run to its end. The top's
+  route on this commit's flow reached its ECO stage (below), so its Vt stage, finish, views, sign-off and own checks,
+  the hand-off of the top, the comparison of every tile-boundary path between views and flat timing (`scripts/own_tile_edge.tcl`,
   tried on unrouted netlists only), the per-instance drop table and release 1.0 wait for it
-- the six-hour target for the whole rebuild is not shown. On this machine (15 cores) the top's detailed route took
-  77 to 104 minutes for its first pass alone beside other runs, and the top's ECO and Vt stages, finish, views and
-  sign-off follow it; the table of stage times will come from the clean run
+- the six-hour target for the whole rebuild is not met. On this machine (15 cores) the top's detailed route stage
+  alone took 180 minutes in top-route-10 (first pass 62.6 minutes, second 76.8) and still left 413 markers, and
+  the top's ECO and Vt stages, finish, views and sign-off follow it; the table of stage times will come from the
+  clean run
 - the 14 um of global-route wire by which rebuild-1 differed from the earlier machine's build: on one machine the
   top repeats exactly, the processor count is not the cause, and the earlier databases are gone, so the stage where
   the machines part was not found; that a differing build still reaches SIGNOFF PASS through the scripted ECO stages
   has not been shown
 - the top's global route stage now routes the clock nets alone and holds them while the signals route, because the
   router's rip-up had moved the trunk into a staircase across the spine (top-route-9: taps 75 to 80 ps late, a
-  register clock pin at 87.0 ps); on the same tree (top-route-10) the taps lie within 0.1 ps and the worst register
-  clock pin reads 41.3 ps, with setup +25.5 ps and hold +5.0 ps after one repair round, though these clock figures
-  count the clock wires' capacitance without their resistance (`runs/top-route.rst`); its detailed route was running
-  at this commit
+  register clock pin at 87.0 ps). On the same tree (top-route-10) the extracted worst register clock pin is 46.7 ps
+  at the slow corner and the eight tile clock pins lie within 5.5 ps; but the detailed route left 413 markers after
+  its 150-minute budget (180 minutes in all), and the extracted top fails setup by 34.1 ps (egress arbiter) and
+  hold by 3.1 ps, with 148 slew violations on five nets. Its ECO stage (five slew buffers, seven Vt swaps, eight hold
+  buffers, 64 nets) was routing at this commit, so the top's Vt stage, finish, views and sign-off on this commit's
+  flow are not done (`runs/top-route.rst`)
 - the tile views' setup checks at the tile's inputs are scalars at zero input slew and read up to 12 ps optimistic at
   the slow corner (`runs/tile-views.rst`); the flat timing check (`scripts/own_flat_timing.tcl`) reads the tiles'
   SPEF with `-path`, which leaves every net across a tile's edge without its wire, so its earlier figures at the
