@@ -653,5 +653,16 @@ on the egress arbiter's data register (``u_egress/arb_data``) as in every earlie
 corner, and 148 register pins of five nets exceed the slew limit (``u_egress/g_fifo[6]``, 385 ps against 320 ps).
 The ECO stage inserted five buffers for slew, repaired setup to +2.2 ps on its own estimate with seven Vt swaps and
 17 pin swaps, added eight hold buffers, and removed the wires of 64 nets. Since the route stage left 413 markers,
-it routes them in one open step with the route stage's repairs; that step was running when this record was
-written.
+it routed them in one open step with the route stage's repairs, and that step stopped at 80% after 57.7 minutes
+(1,613 markers so far) on a flop that was not among the changed nets::
+
+   [ERROR DRT-1231] Pin u_dist/g_tile\[5\].u_buffer/g_entry\[10\].word\[11\]$_DFF_P_/D does not have access point
+
+This is the error that stopped the tile's first ECO route (tile-eco-1, ``runs/tile-route.rst``). The stage wrote no
+database, and where the pin's access was lost (a new hold buffer beside it, or stale access points from the route
+stage) was not examined. The route with held wires (``route_changed_nets``) recomputes the held pins' access and has
+not met this error, but it cannot reach markers that the route stage left. The route stage should therefore end
+without markers: its repair steps stopped on the 150-minute budget at 413 markers after one step (4,923 to 413 in
+39.6 minutes), and a few more steps would likely clear them. That change, and putting the clock nets' trunk on
+upper layers in the clock-only global route (it chose M4 and M5, where the signals are densest), are the next
+trials.

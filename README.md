@@ -111,8 +111,9 @@ Open:
   at the slow corner and the eight tile clock pins lie within 5.5 ps; but the detailed route left 413 markers after
   its 150-minute budget (180 minutes in all), and the extracted top fails setup by 34.1 ps (egress arbiter) and
   hold by 3.1 ps, with 148 slew violations on five nets. Its ECO stage (five slew buffers, seven Vt swaps, eight hold
-  buffers, 64 nets) was routing at this commit, so the top's Vt stage, finish, views and sign-off on this commit's
-  flow are not done (`runs/top-route.rst`)
+  buffers, 64 nets) had to route among the route stage's markers in one open step, which stopped after 57.7 minutes
+  on a pin without an access point (DRT-1231, as in the tile's first ECO), so the top's ECO, Vt stage, finish, views
+  and sign-off on this commit's flow are not done (`runs/top-route.rst`)
 - the tile views' setup checks at the tile's inputs are scalars at zero input slew and read up to 12 ps optimistic at
   the slow corner (`runs/tile-views.rst`); the flat timing check (`scripts/own_flat_timing.tcl`) reads the tiles'
   SPEF with `-path`, which leaves every net across a tile's edge without its wire, so its earlier figures at the
