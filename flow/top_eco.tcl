@@ -2,8 +2,8 @@
 # Reads the routed database with the parasitics extracted from it, repairs
 # setup, hold, slew and capacitance where any fails, destroys the wires of
 # every net whose pins were added, removed, moved or resized, and routes those
-# nets again. Markers left by the route stage are repaired by the same detailed
-# route. The stage fails if any marker is left.
+# nets again, with the nets of any marker that the route stage left. The stage
+# fails if any marker is left on the nets it routed (route_changed_nets).
 source scripts/top_back_setup.tcl
 source scripts/top_back_report.tcl
 
@@ -120,21 +120,62 @@ if {$setup < 0 || $hold < 0 || $slews > 0 || $loads > 0 || [llength $ports] > 0}
 # Only the changed nets are routed, with every other wire held as fixed special
 # wiring (scripts/eco_route.tcl). Routing them among the kept wires in single
 # steps visited the whole die, 29 minutes for 87 nets in top-eco-3. Markers that
-# the route stage left lie among the held wires, out of that route's reach, so
-# with any such marker the changed nets are routed among the kept wires in one
-# open step whose repairs also take the old markers.
+# the route stage left are repaired the same way: every signal net among a
+# marker's sources joins the changed nets and is routed again among the held
+# wires. An open step over every net, which could reach those markers in place,
+# took 57.7 minutes for 80% of the die and stopped on a flop's D pin without an
+# access point (DRT-1231) in top-eco-4, a net that the held route would not
+# have routed.
+proc marker_nets {block report} {
+  set names {}
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^violation type} $line]} {
+      incr count
+    }
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    set signal 0
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![regexp {^(net|inst|obs|pin):(.*)$} $source -> kind name]} {
+        error "eco: marker source '$source' in $report is not understood"
+      }
+      if {$kind ne "net"} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: marker net $name in $report is not in the design"
+      }
+      if {[$net isSpecial]} {
+        continue
+      }
+      set signal 1
+      lappend names [$net getName]
+    }
+    if {!$signal} {
+      error "eco: a marker in $report has no signal net among its sources: $sources"
+    }
+  }
+  set names [lsort -unique $names]
+  puts "eco: $count markers of the route stage on [llength $names] signal nets, routed again"
+  return $names
+}
+
 source scripts/eco_route.tcl
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
-if {$edited && [llength $changed] > 0 && $markers == 0} {
+if {!$edited} {
+  set changed {}
+}
+if {$markers > 0} {
+  set changed [lsort -unique [concat $changed [marker_nets $block $out_dir/reports/8_route_drc.rpt]]]
+}
+if {[llength $changed] > 0} {
   route_changed_nets $changed $out_dir/reports/8_eco_drc.rpt $::env(TOP_ROUTE_BUDGET)
   check_antennas -report_file $out_dir/reports/8_eco_antenna.rpt
-} elseif {$markers > 0 || ($edited && [llength $changed] > 0)} {
-  set markers [route_in_steps open $out_dir/reports/8_eco_drc.rpt $::env(TOP_ROUTE_BUDGET)]
-  check_antennas -report_file $out_dir/reports/8_eco_antenna.rpt
-}
-puts "eco: $markers markers left"
-if {$markers > 0} {
-  write_db $out_dir/8_eco_markers.odb
-  error "eco: $markers markers left by the router, see $out_dir/reports/8_eco_drc.rpt"
 }
 write_db $out_dir/8_eco.odb
