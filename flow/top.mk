@@ -52,6 +52,13 @@ export TOP_CLOCK_LAYERS = M4-M7
 # and the database is saved in every case.
 export TOP_ROUTE_BUDGET = 150
 
+# ECO route
+# Each round of the ECO's held route stops starting repair passes after
+# TOP_ECO_BUDGET minutes; a round that leaves markers is followed by one that
+# routes their nets again, up to TOP_ECO_ROUNDS rounds.
+export TOP_ECO_BUDGET = 150
+export TOP_ECO_ROUNDS = 3
+
 # placement
 export TOP_PLACE_DENSITY = 0.5
 export TOP_PORT_REGION = 10

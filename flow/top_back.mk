@@ -63,7 +63,7 @@ $(TOP_DIR)/route.hash: FORCE | $(TOP_TILE_VIEWS)
 	  scripts/top_back_report.tcl
 
 $(TOP_DIR)/eco.hash: FORCE | $(TOP_TILE_VIEWS)
-	@scripts/stamp $@ "$(DONT_USE_CELLS)" $(TOP_BACK_SETUP) flow/top_extract.tcl flow/top_eco.tcl scripts/top_back_ports.tcl scripts/eco_route.tcl scripts/top_back_droute.tcl scripts/top_back_report.tcl \
+	@scripts/stamp $@ "$(DONT_USE_CELLS) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ECO_BUDGET) $(TOP_ECO_ROUNDS)" $(TOP_BACK_SETUP) flow/top_extract.tcl flow/top_eco.tcl scripts/top_back_ports.tcl scripts/eco_route.tcl scripts/top_back_droute.tcl scripts/top_back_report.tcl \
 	  $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 # Vt swap: setup margin in ps on the ECO database's own extracted parasitics

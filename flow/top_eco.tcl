@@ -2,8 +2,9 @@
 # Reads the routed database with the parasitics extracted from it, repairs
 # setup, hold, slew and capacitance where any fails, destroys the wires of
 # every net whose pins were added, removed, moved or resized, and routes those
-# nets again, with the nets of any marker that the route stage left. The stage
-# fails if any marker is left on the nets it routed (route_changed_nets).
+# nets again, with the nets of any marker that the route stage left, in up to
+# TOP_ECO_ROUNDS rounds. The stage fails if any marker is left on the nets it
+# routed (route_changed_nets).
 source scripts/top_back_setup.tcl
 source scripts/top_back_report.tcl
 
@@ -162,10 +163,18 @@ proc marker_nets {block report} {
     }
   }
   set names [lsort -unique $names]
-  puts "eco: $count markers of the route stage on [llength $names] signal nets, routed again"
+  puts "eco: $count markers in [file tail $report] on [llength $names] signal nets, routed again"
   return $names
 }
 
+# Routing rounds
+# In top-eco-5 the held route of 295 nets (the ECO's 64 and the 233 of the route
+# stage's markers) went from 2,847 markers to 26 in 157 minutes, the last of them
+# between rerouted nets and held wires (clock nets over the egress FIFOs), and
+# the stage wrote no database. A round that ends with markers is now followed
+# by another that routes the nets of its markers again, held ones included,
+# with everything else held; after the last round a database with the markers
+# is written for a later look, and the stage fails.
 source scripts/eco_route.tcl
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 if {!$edited} {
@@ -174,8 +183,28 @@ if {!$edited} {
 if {$markers > 0} {
   set changed [lsort -unique [concat $changed [marker_nets $block $out_dir/reports/8_route_drc.rpt]]]
 }
-if {[llength $changed] > 0} {
-  route_changed_nets $changed $out_dir/reports/8_eco_drc.rpt $::env(TOP_ROUTE_BUDGET)
+set rounds $::env(TOP_ECO_ROUNDS)
+file delete -force $out_dir/reports/8_eco_drc.rpt
+for {set round 1} {[llength $changed] > 0} {incr round} {
+  set report $out_dir/reports/8_eco_drc_$round.rpt
+  if {![catch {route_changed_nets $changed $report $::env(TOP_ECO_BUDGET)} message]} {
+    if {[file exists $report]} {
+      file copy -force $report $out_dir/reports/8_eco_drc.rpt
+    }
+    puts "eco: round $round routed [llength $changed] nets without a marker"
+    break
+  }
+  if {![regexp {^eco_route: \d+ markers left} $message]} {
+    error $message
+  }
+  puts "eco: round $round left markers: $message"
+  if {$round >= $rounds} {
+    write_db $out_dir/8_eco_markers.odb
+    error "eco: markers left after $rounds rounds, see $report and $out_dir/8_eco_markers.odb"
+  }
+  set changed [marker_nets $block $report]
+}
+if {$edited || $markers > 0} {
   check_antennas -report_file $out_dir/reports/8_eco_antenna.rpt
 }
 write_db $out_dir/8_eco.odb
