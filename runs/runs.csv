@@ -96,3 +96,5 @@ top-route-9-global,route,35.3,0.0,5.0,0,18603,,"flow of commit de988f4 on tile-f
 top-route-10-global,route,25.5,0.0,5.0,0,,,"flow of commit cb263ca on top-route-9's tree: clock nets globally routed alone and held as lines while the signals route; 3 extra iterations, 38,797 cells, 0.3% SLVT, clock pin 41.3 ps and taps within 0.1 ps on wire capacitance only, 5.4 min"
 top-route-10,route,,,,0,413,,"detailed route in single steps: 23,200 markers after the first pass (62.6 min), 4,923 after the second (139.4 min), 413 after one repair step when the 150-minute budget ended; 534,833 um, 485,438 vias; stage 180 min"
 top-eco-4,eco,-34.1,-227.7,-3.1,,413,,"ECO on top-route-10 (flow of commit d69bfdd): 5 slew buffers, 7 Vt swaps, 17 pin swaps, 8 hold buffers, 64 nets; open step with the route stage's 413 markers stopped at 80% after 57.7 min on DRT-1231 (pin without access point), no database"
+top-eco-5,eco,-34.1,-227.7,-3.1,,26,,"ECO on top-route-10 (flow of commit 7ab9618): timing repair as top-eco-4; its 64 nets and the 233 nets of the route stage's 413 markers routed among 39,027 held nets: 2,847 / 1,126 / 486 ... 72 / 26 markers in 157 min, budget spent, no database; stage 169 min"
+tile-final-7,signoff,6.2,,10.2,,0,14053,"whole sign-off run of the tile at commit d74abeb (make signoff-tile, 4 threads, 38 min): SIGNOFF PASS, 29 checks"

@@ -666,3 +666,46 @@ without markers: its repair steps stopped on the 150-minute budget at 413 marker
 39.6 minutes), and a few more steps would likely clear them. That change, and putting the clock nets' trunk on
 upper layers in the clock-only global route (it chose M4 and M5, where the signals are densest), are the next
 trials.
+
+ECO with the route stage's markers routed among held wires (top-eco-5)
+-----------------------------------------------------------------------
+
+The ECO stage of commit 7ab9618 on top-route-10's routed database (12 threads, nothing else running). Its timing
+repair is that of top-eco-4: five slew buffers, seven Vt swaps, 17 pin swaps and eight hold buffers, 64 nets
+changed, setup +2.2 ps and hold +3.0 ps on its own estimate with the route stage's extracted parasitics. Every one
+of the route stage's 413 markers has a signal net among its sources (402 nets only, 11 a net and a cell), so their
+233 signal nets joined the 64 and the 295 nets were routed with ``route_changed_nets`` among 39,027 held nets::
+
+   eco_route: 39027 nets held as special wiring, 295 to route (26.2 s)
+   droute: step 0 (7 0 3 8 0 8 0.95 3 true), 2847 markers, 14.1 min
+   droute: step 1 (7 0 8 8 32 16 0.95 0 false), 1126 markers, 55.4 min
+   droute: step 2 (7 -1 8 8 32 16 0.95 0 false), 486 markers, 63.1 min
+   droute: step 3 (7 -2 8 8 32 16 0.95 0 false), 305 markers, 69.2 min
+   droute: step 4 (7 -3 8 8 32 16 0.95 0 false), 199 markers, 76.0 min
+   droute: step 5 (7 -4 8 8 32 16 0.95 0 false), 124 markers, 80.8 min
+   droute: step 6 (7 -5 8 8 32 16 0.95 0 false), 99 markers, 85.7 min
+   droute: step 7 (7 -6 8 8 32 16 0.95 0 false), 83 markers, 98.2 min
+   droute: step 8 (7 0 8 16 32 24 0.95 0 false), 75 markers, 109.1 min
+   droute: step 9 (7 -1 8 16 32 24 0.95 0 false), 72 markers, 119.8 min
+   droute: step 10 (7 -2 8 16 32 24 0.95 0 false), 72 markers, 129.3 min
+   droute: step 11 (7 -3 8 16 32 24 0.95 0 false), 26 markers, 157.3 min
+   droute: time budget of 150 min spent, 26 markers left
+   eco_route: 295 nets routed in 10024.0 s (26.2 s holding, 9441.5 s routing), 26 markers, 0 unrouted, 0 open, 60 markers on them in the check
+   Error: top_eco.tcl, 180 eco_route: 26 markers left, see build/cgra_top/reports/8_eco_drc.rpt
+
+The DRT-1231 of top-eco-4 did not recur: the pin access of the held route found an access point on every pin. The
+stage took 169 minutes, of which the router's repair steps 143, and its peak memory was 25.9 GB. The 26 markers
+left all lie in the spine: 11 metal spacing, 9 shorts, 6 end-of-line keep-out, on M2 (11), M4 (7), M5 (4) and M3
+(4). Of their 52 sources 14 are clock nets and 5 the supply nets, and 13 markers sit in one spot over the egress
+FIFO of column 1 (x 292 to 297 um, y 147 to 152.5 um) where the clock nets ``clknet_0_clk_gated_157``, ``_160`` and ``_163`` and a
+clock delay net of column 2 cross rerouted FIFO nets on M4 and M5; six are end-of-line keep-outs between two
+antenna distributor nets on M2. The proc failed on them and the stage wrote no database.
+
+The ECO stage therefore routes in rounds (commit d74abeb): a round that ends with markers is followed by one that
+routes the nets of those markers again, held neighbours among them, with every other wire held, up to three rounds
+of 150 minutes of repair each, and the last failing round writes ``8_eco_markers.odb``. The round logic was run
+with a stand-in for the router on the tile's database (a pass in the second round, a failure after the last
+round, a stop on any other router error); the rounds have not run on the top. Since the first round repeats
+top-eco-5 at the pinned thread count, the top's ECO stage will take about 170 minutes before its second round. Why
+the first pass of a held route gives ten markers a net in the spine, and whether a longer route stage that ends
+without markers would cost less than this ECO, was not examined.

@@ -15,7 +15,7 @@ scripts, the tile once and placed eight times under the top.
 The routed top of the earlier build (top-clock-1, flow of commit 6db37ae). The tile's and the placed top's pictures
 are in `doc/figures`.
 
-**Status.** The tile built by this commit's flow is signed off (tile-final-6, SIGNOFF PASS). The top passed a whole
+**Status.** The tile built by this commit's flow is signed off (tile-final-7 at commit d74abeb, SIGNOFF PASS). The top passed a whole
 sign-off run once (top-signoff-6) on an earlier build machine and an earlier flow. The flow has changed since, at the
 causes of the earlier workarounds (see Status below), and this commit's flow has not yet been run to a sign-off of
 the top, so the top's figures below come from the earlier build, the top is not signed off on this commit, and no
@@ -64,9 +64,10 @@ Closed at this commit:
 - the RTL of both levels at full size, frozen at commit d679b88; the testbench (twelve runs, about 20 s on RTL);
   coverage and mutants in CI
 - constraints of both levels in both modes
-- `make ci` passed (13 of 13, the gate clock check included) on a clean clone of commit 3c98da4 with an empty
-  HOME, in 44 minutes on 3 threads beside the top's detailed route; the later commits change the top's ECO stage,
-  run records and this README
+- `make ci` passed (13 of 13, the gate clock check included) on a clean clone of commit d74abeb with an empty
+  HOME, on 8 threads; the later commit changes run records and this README
+- the tile's whole sign-off run passed again on commit d74abeb (tile-final-7: SIGNOFF PASS, 29 checks, setup
+  +6.2 ps, hold +10.2 ps, 38 minutes on 4 threads)
 - the tile on this commit's flow: its route stage repairs slew 10% inside the limit, its ECO (three buffers and one
   SLVT swap) routes only its 23 nets in 9.8 minutes, and its whole sign-off run passes (tile-final-6: SIGNOFF PASS,
   29 checks, setup +6.2 ps, hold +10.2 ps, the outline goal of its locked limits at 14,053 um2); its hand-off set
@@ -110,9 +111,12 @@ Open:
   register clock pin at 87.0 ps). On the same tree (top-route-10) the extracted worst register clock pin is 46.7 ps
   at the slow corner and the eight tile clock pins lie within 5.5 ps; but the detailed route left 413 markers after
   its 150-minute budget (180 minutes in all), and the extracted top fails setup by 34.1 ps (egress arbiter) and
-  hold by 3.1 ps, with 148 slew violations on five nets. Its ECO stage (five slew buffers, seven Vt swaps, eight hold
-  buffers, 64 nets) had to route among the route stage's markers in one open step, which stopped after 57.7 minutes
-  on a pin without an access point (DRT-1231, as in the tile's first ECO), so the top's ECO, Vt stage, finish, views
+  hold by 3.1 ps, with 148 slew violations on five nets. Its ECO (five slew buffers, seven Vt swaps, eight hold
+  buffers, 64 nets) now routes its nets and the 233 nets of the route stage's markers among held wires: in
+  top-eco-5 (commit 7ab9618) that took 169 minutes and left 26 markers (13 of them where clock nets cross the
+  egress FIFO of column 1), and no database. The ECO stage of this commit routes the nets of any markers left in
+  further rounds and keeps a database on failure; its rounds ran only with a stand-in router on the tile, not on
+  the top. So the top's ECO, Vt stage, finish, views
   and sign-off on this commit's flow are not done (`runs/top-route.rst`)
 - the tile views' setup checks at the tile's inputs are scalars at zero input slew and read up to 12 ps optimistic at
   the slow corner (`runs/tile-views.rst`); the flat timing check (`scripts/own_flat_timing.tcl`) reads the tiles'
