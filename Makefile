@@ -136,6 +136,7 @@ ci:
 	SIGNOFF_RTL_CHECKS=lock,design,bench,coverage,mutants scripts/ci.sh
 
 # every level to GDS, then sign-off and the project's own checks
+# The own checks run three at a time; each prints lines of its own prefix.
 # The tile's sign-off runs beside the top's flow. A sign-off run that passed is
 # kept until the committed files or its level's products change, so that a
 # second make signoff resumes where the first one stopped.
@@ -154,7 +155,7 @@ signoff:
 	  if [ -f $(SIGNOFF_DIR)/$$level.pass ]; then echo "signoff: $$level passed"; \
 	  else echo "signoff: $$level did not pass, see $(SIGNOFF_DIR)/$$level.log"; status=1; fi; \
 	done; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k -j 3 own-checks || status=1; \
 	exit $$status
 
 # usage: $(call signoff_stamp,LEVEL,PRODUCTS)

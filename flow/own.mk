@@ -5,9 +5,9 @@ SIGNOFF_DIR ?= $(BUILD)/signoff
 
 # The own checks read what the flow has built and build nothing themselves, so a
 # missing netlist or database fails the check instead of starting a long stage.
-.PHONY: own-checks own-xcheck own-scan own-slvt own-clock own-flat-timing own-ir
+.PHONY: own-checks own-xcheck own-scan own-slvt own-clock own-flat-timing own-tile-edge own-ir
 
-own-checks: own-xcheck own-scan own-slvt own-clock own-flat-timing own-ir
+own-checks: own-xcheck own-scan own-slvt own-clock own-flat-timing own-tile-edge own-ir
 
 # four-state reset check
 # The final netlists are simulated once the tile has one. Until the top has its
@@ -77,6 +77,26 @@ own-flat-timing:
 	  done; \
 	done; \
 	exit $$status
+
+# tile-boundary paths timed with the tiles' views against flat timing
+# Every path from a top register into a tile pin and from a tile pin into a top
+# register, all eight instances, slow and fast, with the top's wires and each
+# boundary net built as one network from both levels' sign-off parasitics.
+OWN_TILE_VIEW_DIR ?= $(TILE_DIR)/views
+
+own-tile-edge:
+	@mkdir -p $(OWN_DIR)/edge
+	OWN_MODE=func OWN_WORK=$(OWN_DIR)/edge/func OWN_THREADS=$(OWN_THREADS) \
+	  OWN_TOP_NETLIST=$(OWN_TOP_NETLIST) OWN_TILE_NETLIST=$(OWN_TILE_NETLIST) \
+	  OWN_TILE_VIEW_DIR=$(OWN_TILE_VIEW_DIR) OWN_PARASITICS_TOP=$(OWN_PARASITICS_TOP) \
+	  OWN_PARASITICS_TILE=$(OWN_PARASITICS_TILE) OWN_RAM_LIB_DIR=$(TILE_RAM_DIR) OWN_CLOCKS=$(OWN_CLOCKS) \
+	  $(STA) -no_init -no_splash -exit scripts/own_tile_edge.tcl > $(OWN_DIR)/edge/func.log 2>&1; \
+	  status=$$?; grep "^own-tile-edge:" $(OWN_DIR)/edge/func.log; \
+	  if [ $$status -ne 0 ]; then \
+	    grep -q "^own-tile-edge: MISS" $(OWN_DIR)/edge/func.log \
+	      || echo "own-tile-edge: MISS sta exited with $$status, see $(OWN_DIR)/edge/func.log"; \
+	    exit 1; \
+	  fi
 
 # static drop of every tile instance at 1.25 times the workload
 own-ir:
