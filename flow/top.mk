@@ -53,10 +53,12 @@ export TOP_CLOCK_LAYERS = M4-M7
 export TOP_ROUTE_BUDGET = 150
 
 # ECO route
-# Each round of the ECO's held route stops starting repair passes after
-# TOP_ECO_BUDGET minutes; a round that leaves markers is followed by one that
-# routes their nets again, up to TOP_ECO_ROUNDS rounds.
+# The first round of the ECO's held route stops starting repair passes after
+# TOP_ECO_BUDGET minutes, each later round after TOP_ECO_ROUND_BUDGET; a round
+# that leaves markers is followed by one that routes their nets again, up to
+# TOP_ECO_ROUNDS rounds in all.
 export TOP_ECO_BUDGET = 150
+export TOP_ECO_ROUND_BUDGET = 150
 export TOP_ECO_ROUNDS = 3
 
 # placement

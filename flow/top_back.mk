@@ -63,8 +63,11 @@ $(TOP_DIR)/route.hash: FORCE | $(TOP_TILE_VIEWS)
 	  scripts/top_back_report.tcl
 
 $(TOP_DIR)/eco.hash: FORCE | $(TOP_TILE_VIEWS)
-	@scripts/stamp $@ "$(DONT_USE_CELLS) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ECO_BUDGET) $(TOP_ECO_ROUNDS)" $(TOP_BACK_SETUP) flow/top_extract.tcl flow/top_eco.tcl scripts/top_back_ports.tcl scripts/eco_route.tcl scripts/top_back_droute.tcl scripts/top_back_report.tcl \
+	@scripts/stamp $@ "$(DONT_USE_CELLS) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ECO_BUDGET)" $(TOP_BACK_SETUP) flow/top_extract.tcl flow/top_eco.tcl scripts/top_back_ports.tcl scripts/eco_route.tcl scripts/eco_markers.tcl scripts/top_back_droute.tcl scripts/top_back_report.tcl \
 	  $(TOP_SDC) $(TOP_TILE_VIEWS)
+
+$(TOP_DIR)/eco_rounds.hash: FORCE
+	@scripts/stamp $@ "$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ECO_ROUND_BUDGET) $(TOP_ECO_ROUNDS)" $(TOP_BACK_SETUP) flow/top_eco_rounds.tcl scripts/eco_route.tcl scripts/eco_markers.tcl scripts/top_back_droute.tcl
 
 # Vt swap: setup margin in ps on the ECO database's own extracted parasitics
 export TOP_VT_MARGIN = 15
@@ -106,13 +109,17 @@ $(TOP_DIR)/8_groute.odb: $(TOP_DIR)/7_cts.odb $(TOP_DIR)/groute.hash
 $(TOP_DIR)/8_route.odb: $(TOP_DIR)/8_groute.odb $(TOP_DIR)/route.hash
 	$(call run_top_stage,flow/top_detail.tcl,8_route)
 
-# The ECO reads the parasitics extracted from the routed database.
-$(TOP_DIR)/8_eco.odb: $(TOP_DIR)/8_route.odb $(TOP_DIR)/eco.hash
+# The ECO reads the parasitics extracted from the routed database. Its first
+# routing round is a stage of its own, and the rounds after it another.
+$(TOP_DIR)/8_eco_round1.odb: $(TOP_DIR)/8_route.odb $(TOP_DIR)/eco.hash
 	mkdir -p $(TOP_DIR)/logs
 	EXTRACT_ODB=$(TOP_DIR)/8_route.odb EXTRACT_SPEF=$(TOP_DIR)/8_route.spef \
 	  $(OPENROAD) -exit -no_init -no_splash flow/top_extract.tcl > $(TOP_DIR)/logs/8_route_extract.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/8_route_extract.log; exit 1; }
 	$(call run_top_stage,flow/top_eco.tcl,8_eco)
+
+$(TOP_DIR)/8_eco.odb: $(TOP_DIR)/8_eco_round1.odb $(TOP_DIR)/eco_rounds.hash
+	$(call run_top_stage,flow/top_eco_rounds.tcl,8_eco_rounds)
 
 # The Vt swap reads the parasitics extracted from the ECO's database.
 $(TOP_DIR)/8_vt.odb: $(TOP_DIR)/8_eco.odb $(TOP_DIR)/vt.hash

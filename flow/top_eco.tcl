@@ -2,9 +2,9 @@
 # Reads the routed database with the parasitics extracted from it, repairs
 # setup, hold, slew and capacitance where any fails, destroys the wires of
 # every net whose pins were added, removed, moved or resized, and routes those
-# nets again, with the nets of any marker that the route stage left, in up to
-# TOP_ECO_ROUNDS rounds. The stage fails if any marker is left on the nets it
-# routed (route_changed_nets).
+# nets again, with the nets of any marker that the route stage left, in one
+# round. It writes 8_eco_round1.odb with any markers that round left, and
+# flow/top_eco_rounds.tcl routes their nets in the rounds after.
 source scripts/top_back_setup.tcl
 source scripts/top_back_report.tcl
 
@@ -127,54 +127,17 @@ if {$setup < 0 || $hold < 0 || $slews > 0 || $loads > 0 || [llength $ports] > 0}
 # took 57.7 minutes for 80% of the die and stopped on a flop's D pin without an
 # access point (DRT-1231) in top-eco-4, a net that the held route would not
 # have routed.
-proc marker_nets {block report} {
-  set names {}
-  set stream [open $report]
-  set text [read $stream]
-  close $stream
-  set count 0
-  foreach line [split $text "\n"] {
-    if {[regexp {^violation type} $line]} {
-      incr count
-    }
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      continue
-    }
-    set signal 0
-    foreach source [regexp -all -inline {\S+} $sources] {
-      if {![regexp {^(net|inst|obs|pin):(.*)$} $source -> kind name]} {
-        error "eco: marker source '$source' in $report is not understood"
-      }
-      if {$kind ne "net"} {
-        continue
-      }
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "eco: marker net $name in $report is not in the design"
-      }
-      if {[$net isSpecial]} {
-        continue
-      }
-      set signal 1
-      lappend names [$net getName]
-    }
-    if {!$signal} {
-      error "eco: a marker in $report has no signal net among its sources: $sources"
-    }
-  }
-  set names [lsort -unique $names]
-  puts "eco: $count markers in [file tail $report] on [llength $names] signal nets, routed again"
-  return $names
-}
+source scripts/eco_markers.tcl
 
 # Routing rounds
 # In top-eco-5 the held route of 295 nets (the ECO's 64 and the 233 of the route
 # stage's markers) went from 2,847 markers to 26 in 157 minutes, the last of them
 # between rerouted nets and held wires (clock nets over the egress FIFOs), and
-# the stage wrote no database. A round that ends with markers is now followed
-# by another that routes the nets of its markers again, held ones included,
-# with everything else held; after the last round a database with the markers
-# is written for a later look, and the stage fails.
+# the stage wrote no database. This stage routes the first round only and
+# writes its database, markers and all, with the round's marker report; the
+# next stage (flow/top_eco_rounds.tcl) routes the nets of any markers left, so
+# that a change to the later rounds starts from this database and not from
+# the three hours of the first.
 source scripts/eco_route.tcl
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 if {!$edited} {
@@ -183,28 +146,15 @@ if {!$edited} {
 if {$markers > 0} {
   set changed [lsort -unique [concat $changed [marker_nets $block $out_dir/reports/8_route_drc.rpt]]]
 }
-set rounds $::env(TOP_ECO_ROUNDS)
-file delete -force $out_dir/reports/8_eco_drc.rpt
-for {set round 1} {[llength $changed] > 0} {incr round} {
-  set report $out_dir/reports/8_eco_drc_$round.rpt
+set report $out_dir/reports/8_eco_drc_1.rpt
+file delete -force $out_dir/reports/8_eco_drc.rpt $report
+if {[llength $changed] > 0} {
   if {![catch {route_changed_nets $changed $report $::env(TOP_ECO_BUDGET)} message]} {
-    if {[file exists $report]} {
-      file copy -force $report $out_dir/reports/8_eco_drc.rpt
-    }
-    puts "eco: round $round routed [llength $changed] nets without a marker"
-    break
-  }
-  if {![regexp {^eco_route: \d+ markers left} $message]} {
+    puts "eco: round 1 routed [llength $changed] nets without a marker"
+  } elseif {[regexp {^eco_route: \d+ markers left} $message]} {
+    puts "eco: round 1 left markers: $message"
+  } else {
     error $message
   }
-  puts "eco: round $round left markers: $message"
-  if {$round >= $rounds} {
-    write_db $out_dir/8_eco_markers.odb
-    error "eco: markers left after $rounds rounds, see $report and $out_dir/8_eco_markers.odb"
-  }
-  set changed [marker_nets $block $report]
 }
-if {$edited || $markers > 0} {
-  check_antennas -report_file $out_dir/reports/8_eco_antenna.rpt
-}
-write_db $out_dir/8_eco.odb
+write_db $out_dir/8_eco_round1.odb
