@@ -564,9 +564,36 @@ wires (run tile-views-2). View minus flat slack, worst and mean:
 
 A positive figure is optimism of the views. The setup checks at the tile's inputs are scalars measured at zero input
 slew, so with the 21 to 60 ps that a driver gives a tile pin they read up to 12 ps optimistic at the slow corner.
-Timing of the block with the tiles' views must therefore keep 12 ps of setup margin on paths into the tiles, or time
-flat with the tile's netlist and parasitics in each instance. No derate is needed for hold. The comparison on the
-routed top, with the top's wires, has not been run yet.
+
+The same comparison on the routed top before its ECO (run tile-views-4: top-route-10's netlist and extracted SPEF,
+the tile of tile-final-7), with the top's wires on every boundary net, gave larger figures at the tiles' inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Slow
+     - Fast
+   * - tile output to top register, hold
+     - +1.1, -0.9 ps
+     - +1.4, +0.1 ps
+   * - tile output to top register, setup
+     - +8.6, +2.7 ps
+     - +5.4, +0.6 ps
+   * - top register to tile input, hold
+     - -2.1, -19.0 ps
+     - -2.3, -11.8 ps
+   * - top register to tile input, setup
+     - +35.7, +21.8 ps
+     - +27.3, +11.2 ps
+
+The configuration and sample buses fan out along the spine to all eight tiles, and the scalar checks do not see
+their slews. Timing of the block with the tiles' views must therefore keep 36 ps of setup margin at the slow corner
+and 28 ps at the fast corner on paths into the tiles, and 9 ps on paths out of them, or time flat with the tile's
+netlist and parasitics in each instance. In that run the worst boundary paths had +447.9 ps of setup slack flat.
+On hold, the views are pessimistic at the tiles' inputs and at most 1.4 ps optimistic at their outputs, where the
+worst flat hold slack was +0.28 ps; no hold derate is derived from one run before the ECO. The comparison on the
+final top is one of the own checks (``make own-tile-edge``) and has not run yet.
 
 For chip integration this means the following:
 

@@ -98,3 +98,6 @@ top-route-10,route,,,,0,413,,"detailed route in single steps: 23,200 markers aft
 top-eco-4,eco,-34.1,-227.7,-3.1,,413,,"ECO on top-route-10 (flow of commit d69bfdd): 5 slew buffers, 7 Vt swaps, 17 pin swaps, 8 hold buffers, 64 nets; open step with the route stage's 413 markers stopped at 80% after 57.7 min on DRT-1231 (pin without access point), no database"
 top-eco-5,eco,-34.1,-227.7,-3.1,,26,,"ECO on top-route-10 (flow of commit 7ab9618): timing repair as top-eco-4; its 64 nets and the 233 nets of the route stage's 413 markers routed among 39,027 held nets: 2,847 / 1,126 / 486 ... 72 / 26 markers in 157 min, budget spent, no database; stage 169 min"
 tile-final-7,signoff,6.2,,10.2,,0,14053,"whole sign-off run of the tile at commit d74abeb (make signoff-tile, 4 threads, 38 min): SIGNOFF PASS, 29 checks"
+tile-views-4,views,,,,,,,"tile-boundary paths, views against flat timing, on top-route-10's routed netlist and SPEF with the tile of tile-final-7 (func, 3 threads, 42 min): into tiles setup view optimistic by up to 35.7 ps slow and 27.3 ps fast, hold pessimistic by up to 38.9 ps; out of tiles within 8.6 ps; worst flat boundary slack setup +447.9 ps, hold +0.28 ps (slow)"
+tile-final-8,signoff,6.2,,10.2,,0,14053,"whole sign-off run of the tile at commit 2c1b730 (make signoff-tile, 4 threads, 45 min beside the top's ECO): SIGNOFF PASS, 29 checks"
+top-eco-6,eco,-34.1,-227.7,-3.1,,26,,"ECO on top-route-10 (flow of commit d74abeb): round 1 repeated top-eco-5 to the marker (2,847 ... 26 in 181 min beside other runs); round 2 on the 31 nets of the 26 markers (six clock nets) left 2,150 markers after its 70.4-min first pass and was stopped in its second step; no database"

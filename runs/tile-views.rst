@@ -203,15 +203,57 @@ stopped before timing and exited with 1::
 
    own-tile-edge: MISS func: fast tile view build/cgra_tile/abstract/cgra_tile_fast.lib does not exist
 
+Boundary paths with the top's wires
+-----------------------------------
+
+Run tile-views-4 ran the same check on the routed top of top-route-10, before
+its ECO: the top's netlist written from its routed database, the SPEF that
+the flow extracted from it (the kit's one rule set, read for both corners),
+the tile's final netlist with sign-off's SPEF of tile-final-7, the tile's
+views of this flow, and the top's clock tree propagated, in the functional
+mode, 42 minutes on three threads::
+
+   own-tile-edge: func slow in setup  2456 pins, view minus flat slack: worst +35.7 ps (u_tile4/cfg_wdata[48]), mean +21.8 ps, least +4.6 ps (u_tile6/smp_data[23])
+   own-tile-edge: func slow in hold   2456 pins, view minus flat slack: worst -2.1 ps (u_tile6/smp_data[23]), mean -19.0 ps, least -38.9 ps (u_tile4/cfg_wdata[48])
+   own-tile-edge: func slow out setup  688 pins, view minus flat slack: worst +8.6 ps (u_tile2/out_data[18]), mean +2.7 ps, least +1.5 ps (u_tile3/agc_data[5])
+   own-tile-edge: func slow out hold   688 pins, view minus flat slack: worst +1.1 ps (u_tile3/cfg_rdata[6]), mean -0.9 ps, least -4.4 ps (u_tile0/out_data[9])
+   own-tile-edge: func fast in setup  2456 pins, view minus flat slack: worst +27.3 ps (u_tile4/cfg_wdata[48]), mean +11.2 ps, least +3.2 ps (u_tile6/smp_data[23])
+   own-tile-edge: func fast in hold   2456 pins, view minus flat slack: worst -2.3 ps (u_tile6/smp_data[23]), mean -11.8 ps, least -24.7 ps (u_tile0/cfg_wdata[177])
+   own-tile-edge: func fast out setup  688 pins, view minus flat slack: worst +5.4 ps (u_tile2/out_data[18]), mean +0.6 ps, least -0.4 ps (u_tile7/agc_data[14])
+   own-tile-edge: func fast out hold   688 pins, view minus flat slack: worst +1.4 ps (u_tile2/out_data[27]), mean +0.1 ps, least -3.2 ps (u_tile0/out_data[1])
+
+Every boundary net was annotated whole on the flat side. At the tile's
+outputs the views stay within 8.6 ps of flat timing. At the inputs the top's
+wires move the figures a long way from the unrouted check: the views read
+setup up to 35.7 ps optimistic and hold up to 38.9 ps pessimistic, on the
+same pin, ``u_tile4/cfg_wdata[48]``. One shift of the data arrival at the
+tile's register by about 37 ps moves both checks that way. The views' input
+checks are scalars measured at zero input slew, and the routed top drives
+the configuration and sample buses, which fan out along the spine to all
+eight tiles, with slews that the scalar cannot see. The script that writes
+the views was not changed here: a change to the tile's views reruns every
+stage of the top.
+
+The absolute slacks of the same runs show what the difference costs. The
+worst boundary paths on the flat side are +447.9 ps setup into a tile
+(``u_tile0/cfg_wdata[34]``, slow) and +0.28 ps hold out of a tile
+(``u_tile5/cfg_rdata[2]``, slow), against +481.9 ps and +0.44 ps with the
+views, so the setup optimism lies on paths with more than 400 ps of slack,
+and on the hold paths out of the tiles the views and flat timing differ by
+0.2 ps. ``make own-checks`` now runs the check (``own-tile-edge``) on the
+final netlists with both levels' sign-off parasitics.
+
 Not checked
 -----------
 
-The top's routed netlist and SPEF do not exist on this machine, so neither
-the check nor the views were tried with the top's wires, and nothing here
-measures the 30.5 ps again. By the reading shown above, flat timing found it
+The top has no final netlist or sign-off SPEF on this flow yet, so the
+check with the top's wires ran on the routed top before its ECO
+(tile-views-4), and nothing here measures the 30.5 ps again. By the reading shown above, flat timing found it
 with no wire on the boundary nets, which was not tried with its own files. The shift mode, the typical view and the views' LEF were not
-compared. The top was not rebuilt on the new views, so nothing here shows the
-top's hold repair without the 0.80 and 0.82 early derates on the tiles. The
+compared. The top has since been built on the new views without the 0.80 and 0.82
+early derates (top-route-10: hold -3.1 ps extracted before the ECO's hold
+buffers), but its sign-off has not run, so nothing here shows that hold
+repair signed off. The
 hand-off check of the tile expects underated checks until
 ``HANDOFF_DERATED_CHECKS_cgra_tile`` is 1 in ``flow/handoff.mk``, and it was
 not run. Paths from one tile straight into another are in neither direction

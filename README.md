@@ -15,7 +15,7 @@ scripts, the tile once and placed eight times under the top.
 The routed top of the earlier build (top-clock-1, flow of commit 6db37ae). The tile's and the placed top's pictures
 are in `doc/figures`.
 
-**Status.** The tile built by this commit's flow is signed off (tile-final-7 at commit d74abeb, SIGNOFF PASS). The top passed a whole
+**Status.** The tile built by this commit's flow is signed off (tile-final-8 at commit 2c1b730, SIGNOFF PASS). The top passed a whole
 sign-off run once (top-signoff-6) on an earlier build machine and an earlier flow. The flow has changed since, at the
 causes of the earlier workarounds (see Status below), and this commit's flow has not yet been run to a sign-off of
 the top, so the top's figures below come from the earlier build, the top is not signed off on this commit, and no
@@ -65,9 +65,10 @@ Closed at this commit:
   coverage and mutants in CI
 - constraints of both levels in both modes
 - `make ci` passed (13 of 13, the gate clock check included) on a clean clone of commit d74abeb with an empty
-  HOME, on 8 threads; the later commit changes run records and this README
-- the tile's whole sign-off run passed again on commit d74abeb (tile-final-7: SIGNOFF PASS, 29 checks, setup
-  +6.2 ps, hold +10.2 ps, 38 minutes on 4 threads)
+  HOME, on 8 threads, and the CI run of `.ci/run` passed on commit 823bb51 (1,686 s); it was not run on the
+  commits after it
+- the tile's whole sign-off run passed again on commit 2c1b730 (tile-final-8: SIGNOFF PASS, 29 checks, setup
+  +6.2 ps, hold +10.2 ps, 45 minutes on 4 threads beside the top's ECO), as on d74abeb (tile-final-7)
 - the tile on this commit's flow: its route stage repairs slew 10% inside the limit, its ECO (three buffers and one
   SLVT swap) routes only its 23 nets in 9.8 minutes, and its whole sign-off run passes (tile-final-6: SIGNOFF PASS,
   29 checks, setup +6.2 ps, hold +10.2 ps, the outline goal of its locked limits at 14,053 um2); its hand-off set
@@ -79,7 +80,8 @@ Closed at this commit:
   split stage after the ECO is gone; the global route stage repairs setup 35 ps inside the period (trial ctsA:
   register clock pin slew 53.2 ps at global route against 114.0, setup +30.2 ps; `runs/top-cts.rst`)
 - ECOs route only the nets they change, with every other wire held as special wiring (`scripts/eco_route.tcl`,
-  `runs/eco-route.rst`); used by the tile's ECO (tile-eco-4), not yet run in the top's
+  `runs/eco-route.rst`); used by the tile's ECO (tile-eco-4) and by the top's (top-eco-5, top-eco-6), whose held
+  route repeated to the marker at the pinned thread count
 - the tile's views: the cause of the tile-edge hold error that flat timing showed is found and fixed
   (`runs/tile-views.rst`): the SDC's 5 fF output load was in every clock-to-output arc, each output had only its
   latest path, and the checks lost the constraints' derates; the top's flow no longer times the tiles' arcs at 0.80
@@ -96,8 +98,8 @@ Open:
 
 - the clean run: `make signoff` from a clean checkout of this commit has not been run to its end. The top's
   route on this commit's flow reached its ECO stage (below), so its Vt stage, finish, views, sign-off and own checks,
-  the hand-off of the top, the comparison of every tile-boundary path between views and flat timing (`scripts/own_tile_edge.tcl`,
-  tried on unrouted netlists only), the per-instance drop table and release 1.0 wait for it
+  the hand-off of the top, the comparison of every tile-boundary path between views and flat timing on the final
+  top (`make own-tile-edge`, now one of the own checks), the per-instance drop table and release 1.0 wait for it
 - the six-hour target for the whole rebuild is not met. On this machine (15 cores) the top's detailed route stage
   alone took 180 minutes in top-route-10 (first pass 62.6 minutes, second 76.8) and still left 413 markers, and
   the top's ECO and Vt stages, finish, views and sign-off follow it; the table of stage times will come from the
@@ -114,12 +116,17 @@ Open:
   hold by 3.1 ps, with 148 slew violations on five nets. Its ECO (five slew buffers, seven Vt swaps, eight hold
   buffers, 64 nets) now routes its nets and the 233 nets of the route stage's markers among held wires: in
   top-eco-5 (commit 7ab9618) that took 169 minutes and left 26 markers (13 of them where clock nets cross the
-  egress FIFO of column 1), and no database. The ECO stage of this commit routes the nets of any markers left in
-  further rounds and keeps a database on failure; its rounds ran only with a stand-in router on the tile, not on
-  the top. So the top's ECO, Vt stage, finish, views
-  and sign-off on this commit's flow are not done (`runs/top-route.rst`)
-- the tile views' setup checks at the tile's inputs are scalars at zero input slew and read up to 12 ps optimistic at
-  the slow corner (`runs/tile-views.rst`); the flat timing check (`scripts/own_flat_timing.tcl`) reads the tiles'
+  egress FIFO of column 1), and no database. top-eco-6 (commit d74abeb) repeated that first round to the marker and routed the 31 nets of
+  the 26 markers in a second round; with six clock nets of the tree among them, its first pass took 70 minutes
+  and left 2,150 markers, and the run was stopped. From commit 7d7d535 the first round is a stage of its own that
+  saves `8_eco_round1.odb`, and the later rounds (`flow/top_eco_rounds.tcl`) keep clock nets held where a marker
+  has another signal net; both ran only with a stand-in router on the tile. The first-round stage was started on
+  this commit's flow (top-eco-7) and had not finished when this was written. So the top's ECO, Vt stage, finish,
+  views and sign-off on this commit's flow are not done (`runs/top-route.rst`)
+- the tile views' setup checks at the tile's inputs are scalars at zero input slew: with the routed top's wires
+  (tile-views-4, top-route-10 before its ECO) they read setup up to 35.7 ps optimistic and hold up to 38.9 ps
+  pessimistic at the slow corner against flat timing, on boundary paths whose worst flat setup slack is +447.9 ps;
+  out of the tiles they stay within 8.6 ps, with the worst flat hold slack +0.28 ps (`runs/tile-views.rst`); the flat timing check (`scripts/own_flat_timing.tcl`) reads the tiles'
   SPEF with `-path`, which leaves every net across a tile's edge without its wire, so its earlier figures at the
   tiles' edges (own-checks-5) were timed without those wires
 - the router's `check_drc` lists markers that the router itself and sign-off's DRC pass (480 in the tile's route
