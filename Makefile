@@ -137,7 +137,8 @@ ci:
 
 # every level to GDS, then sign-off and the project's own checks
 # The own checks run three at a time; each prints lines of its own prefix.
-# The tile's sign-off runs beside the top's flow. A sign-off run that passed is
+# The tile's sign-off runs beside the top's flow, and goes on (-k) when a top stage
+# fails. A sign-off run that passed is
 # kept until the committed files or its level's products change, so that a
 # second make signoff resumes where the first one stopped.
 SIGNOFF_THREADS ?= 4
@@ -147,7 +148,7 @@ SIGNOFF_TOP_PRODUCTS = $(TOP_DIR)/1_synth.v $(TOP_DIR)/9_final.odb $(TOP_DIR)/9_
 
 .PHONY: signoff signoff-tile signoff-top
 signoff:
-	$(MAKE) -j 4 signoff-tile tile-scan-sim top-final top-views
+	$(MAKE) -k -j 4 signoff-tile tile-scan-sim top-final top-views
 	status=0; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) handoff || status=1; \

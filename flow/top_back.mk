@@ -1,9 +1,11 @@
 # tile views
 # The tile's back end writes one view a corner. TOP_TILE_LEF is the abstract
-# that the top was floorplanned with, and the tile's GDS is merged when it exists.
+# that the top was floorplanned with; the tile's GDS replaces it in the top's GDS.
+# Both are order-only prerequisites of the stamps that hash them, so that a clean
+# build makes them first.
 TOP_TILE_VIEW_DIR ?= $(BUILD)/cgra_tile/views
 TOP_TILE_LEF ?= $(TILE_LEF)
-TOP_TILE_GDS ?= $(wildcard $(BUILD)/cgra_tile/9_final.gds)
+TOP_TILE_GDS ?= $(BUILD)/cgra_tile/9_final.gds
 TOP_TILE_VIEWS = $(TOP_TILE_VIEW_DIR)/cgra_tile_slow.lib $(TOP_TILE_VIEW_DIR)/cgra_tile_fast.lib
 export TOP_TILE_VIEW_DIR TOP_TILE_LEF TOP_TILE_GDS
 
@@ -79,7 +81,7 @@ $(TOP_DIR)/vt.hash: FORCE | $(TOP_TILE_VIEWS)
 	@scripts/stamp $@ "$(DONT_USE_CELLS) $(TOP_VT_MARGIN)" $(TOP_BACK_SETUP) flow/top_extract.tcl flow/top_vt.tcl \
 	  scripts/top_back_report.tcl $(TOP_SDC) $(TOP_TILE_VIEWS)
 
-$(TOP_DIR)/final.hash: FORCE
+$(TOP_DIR)/final.hash: FORCE | $(TOP_TILE_LEF) $(TOP_TILE_GDS)
 	@scripts/stamp $@ "$(TOP_TILE_GDS)" $(TOP_BACK_SETUP) flow/top_finish.tcl scripts/top_back_stream.py \
 	  scripts/top_back_scan_check.tcl $(TOP_TILE_LEF) $(TOP_TILE_GDS)
 

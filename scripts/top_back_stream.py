@@ -11,6 +11,8 @@ names = globals()
 for key in ("def_file", "gds_file", "platform", "tile_lef", "tile_gds", "top"):
     if key not in names:
         raise RuntimeError(f"stream: -rd {key}=... is missing")
+if not tile_gds or not os.path.isfile(tile_gds):
+    raise RuntimeError(f"stream: no tile GDS '{tile_gds}': the top's GDS would hold the abstract only")
 
 # The platform's technology file names its LEFs relative to the DEF, so they
 # are given here with absolute paths. Without the technology LEF the vias are lost.
@@ -40,18 +42,16 @@ for cell in layout.each_cell():
     if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
 sources = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds") for flavor in ("L", "SL", "R")]
-if tile_gds:
-    sources.append(os.path.abspath(tile_gds))
+sources.append(os.path.abspath(tile_gds))
 for source in sources:
     layout.read(source)
 
 # A tile GDS of another outline than the abstract the top was built from
 # would put the tile's pins off the top's wires.
-if tile_gds:
-    drawn = layout.cell("cgra_tile").dbbox()
-    if abs(drawn.width() - width) > 0.01 or abs(drawn.height() - height) > 0.01:
-        raise RuntimeError(f"stream: {tile_gds} is {drawn.width():.3f} x {drawn.height():.3f} um, "
-                           f"the abstract {width:.3f} x {height:.3f} um")
+drawn = layout.cell("cgra_tile").dbbox()
+if abs(drawn.width() - width) > 0.01 or abs(drawn.height() - height) > 0.01:
+    raise RuntimeError(f"stream: {tile_gds} is {drawn.width():.3f} x {drawn.height():.3f} um, "
+                       f"the abstract {width:.3f} x {height:.3f} um")
 
 result = pya.Layout()
 result.dbu = layout.dbu
