@@ -154,7 +154,8 @@ $(TOP_VIEW_DIR)/cgra_top.sdc: $(TOP_DIR)/views.hash
 	mkdir -p $(@D)
 	grep -v set_driving_cell $(TOP_SDC) > $@
 
-$(TOP_VIEW_DIR)/cgra_top_%.lib: $(TOP_VIEW_DIR)/cgra_top_slow.spef $(TOP_VIEW_DIR)/cgra_top.sdc
+# Each corner's model reads the tile's view of that corner, typical included.
+$(TOP_VIEW_DIR)/cgra_top_%.lib: $(TOP_VIEW_DIR)/cgra_top_slow.spef $(TOP_VIEW_DIR)/cgra_top.sdc $(TOP_TILE_VIEW_DIR)/cgra_tile_%.lib
 	TOP_VIEW_CORNER=$* $(OPENROAD) -exit -no_init -no_splash flow/top_model.tcl > $(TOP_DIR)/logs/model_$*.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/model_$*.log; exit 1; }
 
