@@ -27,7 +27,13 @@ proc clock_on {port_name} {
 }
 
 # clock and edge that launch a path, from its tag
+# A path from an input that only a path delay exception constrains (the top's
+# rst_n, set_max_delay -ignore_clock_latency) has no launching clock and an
+# empty result; it is never compared. Any other tag that does not read fails.
 proc launch {path} {
+  if {[regexp {^\S+ \S+ [\^v](?:min|max) unclocked crpr_pin } [$path tag]]} {
+    return {}
+  }
   if {![regexp {^\S+ \S+ [\^v](?:min|max) (\S+) ([\^v]) } [$path tag] -> clock mark]} {
     error "unreadable path tag: [$path tag]"
   }
