@@ -277,8 +277,8 @@ Clock latency
 The port budgets count from the mean arrival of the port's clock at the block's own registers (``at_mean_arrival``
 in the constraints), not from the clock pin. The tiles' registers are not part of that mean. The chip's tree must
 therefore clock the DFE and the demapper with this latency, counted from the block's ``clk`` pin, for the budgets to
-hold. The figures come from the routed top with the routed tile's views and extracted parasitics (run top-vt-2, the
-database that top-signoff-6 judged).
+hold. The figures come from the finished top of run rebuild-2 (``build/cgra_top/reports/9_final.rpt``, after the Vt
+stage, the routed tile's views and the top's extracted parasitics).
 
 .. list-table:: ``clk`` latency at the top's registers
    :header-rows: 1
@@ -287,20 +287,22 @@ database that top-signoff-6 judged).
      - Mean latency from the ``clk`` pin
      - DFE port registers about the mean
      - Egress port registers about the mean
+     - Tile ``clk`` pins
    * - slow
-     - 502.6 ps
-     - +2.5 to +10.9 ps
-     - -7.3 to +3.0 ps
+     - 514.4 ps
+     - -4.0 to +0.2 ps
+     - -11.1 to -7.0 ps
+     - 244.6 to 249.4 ps
    * - fast
-     - 301.1 ps
-     - -1.4 to +7.4 ps
-     - -9.4 to -3.4 ps
+     - 312.6 ps
+     - -2.5 to +0.4 ps
+     - -10.4 to -7.0 ps
+     - 162.2 to 165.9 ps
 
-The typical corner was not recorded. Sign-off holds each port register within 5% of the period of the mean arrival
-(50.9 ps for ``clk``), and its clock check passed in top-signoff-6. The latency of ``hclk`` on the routed top was not
-recorded. The last figure, 148.3 ps at the slow corner with 3.3 ps of skew (top-cts-3), was taken on placement
-parasitics with stand-in tile views, before the clock leaf split of top-clock-1 gave four ``hclk`` leaves second
-drivers, and does not hold for the signed-off block.
+The typical corner is not in the flow's report. Sign-off holds each port register within 5% of the period of the
+mean arrival (50.9 ps for ``clk``). ``hclk`` reaches the AHB slave's registers at a mean of 187.6 ps (183.2 to 192.7
+ps) at the slow corner and 131.2 ps (126.8 to 137.0 ps) at the fast corner, in the same run. The earlier build's
+figures (top-vt-2: 502.6 ps slow, 301.1 ps fast) no longer hold.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -515,9 +517,16 @@ described below. The present tile views are written by the fixed script on the t
      - constraints
      - function and shift
 
-The top's set of record was made on the earlier build machine and is not in the present ``build/``. The top must be
-built again on the present flow and signed off before its set is handed over, and a remade set is a new set with
-its own sign-off run. Both SDC files source the sign-off installation's ``sdc.tcl`` for its procedures, so they
+The top's set of record was made on the earlier build machine and is not in the present ``build/``. Run rebuild-2
+built the top again on the present flow, and ``make handoff-top`` copied and checked its set: the LEF (286 pins,
+468.720 x 299.430 um) and both SDC files in both modes pass, but the Liberty check fails at every corner on one arc:
+the clock-to-output arc of ``ahb_hrdata[9]`` at its 19.8 fF load reads 5.2 to 5.9 ps (slow), 7.3 to 7.5 ps (fast)
+and 6.4 to 6.9 ps (typical) below sta on the netlist and SPEF, against the check's 2 ps or 1%. The model is
+therefore optimistic on that output by up to 7.5 ps; ``scan_out[0]`` reads 3.0 to 3.7 ps below, inside 1% of its
+delay. The cause (the model lumps the port's net, whose wire resistance sta sees) was not confirmed, and no manifest
+is written while a check fails, so the top's set is not handed over. Until it is, chip integration times the
+AHB-Lite read data outputs with 8 ps of margin on the model's clock-to-output arcs, or times the top's netlist
+with its SPEF. Both SDC files source the sign-off installation's ``sdc.tcl`` for its procedures, so they
 cannot be read without it. For shift timing no model exists, and the netlist, parasitics and shift constraints must
 be used.
 
@@ -592,8 +601,36 @@ their slews. Timing of the block with the tiles' views must therefore keep 36 ps
 and 28 ps at the fast corner on paths into the tiles, and 9 ps on paths out of them, or time flat with the tile's
 netlist and parasitics in each instance. In that run the worst boundary paths had +447.9 ps of setup slack flat.
 On hold, the views are pessimistic at the tiles' inputs and at most 1.4 ps optimistic at their outputs, where the
-worst flat hold slack was +0.28 ps; no hold derate is derived from one run before the ECO. The comparison on the
-final top is one of the own checks (``make own-tile-edge``) and has not run yet.
+worst flat hold slack was +0.28 ps; no hold derate is derived from one run before the ECO.
+
+The comparison on the finished top is one of the own checks (``make own-tile-edge``). On the top of run rebuild-2
+(final netlists of both levels, both levels' sign-off parasitics, every boundary path of all eight instances in
+both directions) it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths (worst, mean)
+     - Slow
+     - Fast
+   * - tile output to top register, hold
+     - +1.2, -0.9 ps
+     - +1.5, +0.1 ps
+   * - tile output to top register, setup
+     - +7.8, +2.6 ps
+     - +4.1, +0.5 ps
+   * - top register to tile input, hold
+     - -2.1, -19.0 ps
+     - -2.3, -11.8 ps
+   * - top register to tile input, setup
+     - +37.3, +21.8 ps
+     - +28.3, +11.1 ps
+
+So timing with the tiles' views keeps 38 ps of setup margin at the slow corner and 29 ps at the fast corner on paths
+into the tiles, 8 ps on setup out of them, and 2 ps of hold margin on paths out of the tiles, where the views are
+up to 1.5 ps optimistic; the tiles' inputs need no hold margin, since the views are pessimistic there. These are the
+figures of one finished build; the margins above are rounded up from them and are not derived from a spread of
+builds.
 
 For chip integration this means the following:
 

@@ -1380,12 +1380,11 @@ Static drop per tile instance
 
 ``scripts/own_ir.py`` (``make own-ir``) adds the worst drop at each tile instance's pins in the top's sign-off run
 to the worst drop in the tile's own sign-off run, scales the sum by 1.25 and holds it to 3% of 0.7 V for each rail.
-All instances carry the figure of the tile's one run. The check passed on the signed-off top (own-checks-5) with
-a worst sum of 1.28%, at ``u_tile1`` on VSS. It prints each instance, but the record kept only the worst sum, so
-the other sums and the top's part at each instance are not known. Each is at most 1.28%. The top's worst drop
-anywhere in top-signoff-6 bounds its part at any instance at 0.85% on VDD and 0.95% on VSS at 1.25 times.
+All instances carry the figure of the tile's one run. On run rebuild-2 (the top's sign-off run top-signoff-7
+and the tile's run tile-final-9, both SIGNOFF PASS) the check passed with a worst sum of 1.28%, at ``u_tile1`` on
+VSS; each part below is the check's millivolts times 1.25, rounded.
 
-.. list-table:: Static drop per tile instance at 1.25 times the workload's power, % of 0.7 V (own-checks-5)
+.. list-table:: Static drop per tile instance at 1.25 times the workload's power, % of 0.7 V (run rebuild-2)
    :header-rows: 1
 
    * - Instance
@@ -1396,65 +1395,61 @@ anywhere in top-signoff-6 bounds its part at any instance at 0.85% on VDD and 0.
      - VSS, tile
      - VSS, sum
    * - ``u_tile0``
-     - not kept
+     - 0.64
      - 0.41
-     - not kept
-     - not kept
+     - 1.05
+     - 0.64
      - 0.39
-     - not kept
+     - 1.03
    * - ``u_tile1``
-     - not kept
+     - 0.62
      - 0.41
-     - not kept
+     - 1.03
      - 0.89
      - 0.39
      - 1.28
    * - ``u_tile2``
-     - not kept
+     - 0.72
      - 0.41
-     - not kept
-     - not kept
+     - 1.13
+     - 0.80
      - 0.39
-     - not kept
+     - 1.19
    * - ``u_tile3``
-     - not kept
+     - 0.77
      - 0.41
-     - not kept
-     - not kept
+     - 1.17
+     - 0.46
      - 0.39
-     - not kept
+     - 0.85
    * - ``u_tile4``
-     - not kept
+     - 0.74
      - 0.41
-     - not kept
-     - not kept
+     - 1.15
+     - 0.53
      - 0.39
-     - not kept
+     - 0.92
    * - ``u_tile5``
-     - not kept
+     - 0.68
      - 0.41
-     - not kept
-     - not kept
+     - 1.09
+     - 0.83
      - 0.39
-     - not kept
+     - 1.22
    * - ``u_tile6``
-     - not kept
+     - 0.66
      - 0.41
-     - not kept
-     - not kept
+     - 1.07
+     - 0.87
      - 0.39
-     - not kept
+     - 1.26
    * - ``u_tile7``
-     - not kept
+     - 0.67
      - 0.41
-     - not kept
-     - not kept
+     - 1.08
+     - 0.57
      - 0.39
-     - not kept
-
-The tile's part is its 2.28 mV (VDD) and 2.18 mV (VSS) of tile-final-4 times 1.25. The top's part at ``u_tile1`` on
-VSS is the sum less the tile's part. The same check on the finish of top-vt-1, which has the same grid, recorded it
-as 5.00 mV before scaling (own-checks-4).
+     - 0.96
 
 SRAM power
 ~~~~~~~~~~

@@ -122,3 +122,26 @@ Every check passed and the manifest was printed::
    handoff: cgra_tile manifest, build/handoff/cgra_tile/manifest.sha256
 
 The top's half was not run, since the top of this flow has no finish yet.
+
+handoff-3: both levels of rebuild-2
+-----------------------------------
+
+``make handoff`` within ``make signoff`` of run rebuild-2 (tile) and ``make handoff-top`` at commit b753843 (top),
+4 threads. The tile's half passed every check and printed its manifest, as handoff-2::
+
+   handoff: cgra_tile checks: 8 passed, 0 failed
+
+The top's half first stopped its Liberty check at every corner on the path tag of ``rst_n``, whose only constraint
+is a ``set_max_delay -ignore_clock_latency``: the check read every tag for a launching clock, and that path has
+none. Commit b753843 takes such a path as unclocked and leaves it out of the comparison; any other tag that does not
+read still stops the check. Run again, the top's LEF and both SDC files in both modes passed, and the Liberty check
+failed at each corner on one arc of its six::
+
+   handoff-liberty: cgra_top slow: MISS output_smallest output ahb_hrdata[9]    rise-edge rise at 19.828 fF: liberty    324.07 ps, sta    329.26 ps, difference   -5.19 ps
+   handoff-liberty: cgra_top fast: MISS output_smallest output ahb_hrdata[9]    rise-edge fall at 19.828 fF: liberty    205.28 ps, sta    212.78 ps, difference   -7.51 ps
+   handoff-liberty: cgra_top typical: MISS output_smallest output ahb_hrdata[9]    rise-edge fall at 19.828 fF: liberty    244.45 ps, sta    251.30 ps, difference   -6.85 ps
+
+The top's model is 5.2 to 7.5 ps optimistic on that clock-to-output arc against the check's 2 ps or 1%; the largest
+output arc (``scan_out[0]``, 830 ps) reads 3.0 to 3.7 ps low, inside 1%. Setup and hold arcs agree to 0.01 ps. Why
+the model's output arc is short was not examined (the model lumps the port's net, whose resistance sta sees, is one
+possible cause). The check is kept as it is; the top's set has no manifest and is not handed over.

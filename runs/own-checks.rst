@@ -412,3 +412,33 @@ On the finish of top-vt-2 (``make top-final`` at commit 6db37ae) and the tile of
        has them
    * - ``own-ir``
      - PASS, worst 1.28% (``u_tile1``, VSS) of 3% at 1.25 times the workload's power
+
+own-checks-6: rebuild-2
+-----------------------
+
+``make -k -j 3 own-checks`` within ``make signoff`` of run rebuild-2 (commit c18b5b6), on the products of that run and
+the sign-off parasitics of both levels; ``own-ir`` failed there because the top's sign-off report did not exist yet
+(the top's run had collided with a second one, ``runs/rebuild.rst``) and passed when run again after top-signoff-7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``own-xcheck``
+     - PASS on the RTL, the synthesized and the final netlist
+   * - ``own-scan``
+     - PASS: tile 4 chains (609, 609, 608, 608), 1,827 shifts; top 36 chains, 10,497 shifts
+   * - ``own-slvt``
+     - PASS: tile 0.24%, top's own cells 0.45%, array 0.27% (limit 28%)
+   * - ``own-clock``
+     - PASS (tile outline 1:1.195, 47.8% routed, 403 pins on the spine edge; insertion 186.4 ps mean at SS)
+   * - ``own-flat-timing``
+     - PASS: func setup +6.2 ps (slow) and +191.0 ps (fast), hold +4.6 ps (slow) and +2.8 ps (fast); shift setup
+       +591.6 and +739.3 ps, hold +4.6 and +2.8 ps
+   * - ``own-tile-edge``
+     - PASS (figures only): views against flat timing into the tiles setup up to +37.3 ps (slow) and +28.3 ps (fast)
+       optimistic, hold pessimistic; out of the tiles setup up to +7.8 ps, hold up to +1.5 ps
+   * - ``own-ir``
+     - PASS, worst 1.28% (``u_tile1``, VSS) of 3% at 1.25 times the workload's power; every instance in the
+       specification's Power grid section

@@ -195,3 +195,173 @@ and own checks had not run when this was written. They show where the hours go; 
    * - sign-off
      - 39.8 at -j 4
      - not run (35 to 45 minutes in all on the earlier machine, runs top-signoff-3 to top-signoff-6)
+
+rebuild-2: make signoff from an empty build folder on another machine
+---------------------------------------------------------------------
+
+The build machine was replaced again (15 cores of an AMD EPYC processor with AVX2 and FMA and no AVX-512, 47 GB,
+Debian 13.6 with glibc 2.41, OpenROAD 26Q2, Yosys 0.69; the earlier machines' versions were not recorded). Every
+product was gone, so ``make signoff`` ran on a clean clone in an empty ``build/``, with the pinned thread counts and
+nothing else running but the probes named below. It stopped twice on faults of the Makefile that only a clean
+build shows, each fixed and the run resumed with ``make signoff``:
+
+- at commit 83e6227 it stopped at once: the top's finish stamp hashed the tile's abstract before anything had built
+  it, and the tile's GDS was found by ``wildcard`` when make read its files, so a clean build would have streamed
+  the top's GDS without the tile's layout. Commit 3577db5 makes the tile's abstract and GDS order-only
+  prerequisites of that stamp, names the GDS always, and makes the stream script fail without it (seen failing on
+  an empty name). The run started again at 3577db5;
+- at 3577db5 it stopped after 176 minutes at the top's typical timing model, which reads the tile's typical view
+  that no rule asked for. Commit c18b5b6 makes each corner's model depend on the tile's view of that corner.
+
+Resumed at c18b5b6, ``make signoff`` built the tile's typical view and the top's models, and ran the tile's sign-off
+again, since the committed files had changed. The top's sign-off was started by hand beside it (``make
+signoff-top``) to save time; when ``make signoff`` reached its own call of the top's sign-off, the tool refused a
+second run in the same folder, and the hand-started run judged the top while the tile's run was emptying and
+rewriting its own folder. That run therefore failed two checks that read the tile's report: ``levels`` (no run of
+the tile had judged its GDS at that moment) and ``record``, whose power of 8.53 mW is the top alone without the
+tiles' runs. The own IR check failed for want of the top's report. These are faults of the way the run was
+driven here, not of the design; the top's sign-off was run again alone (below). The hand-off set then showed a
+fault of the project's Liberty check on the top (next section).
+
+The flow stages of 3577db5 and c18b5b6 are the same files, and every stage ran once.
+
+.. list-table:: Wall time of the stages in rebuild-2, minutes (``build/stage_times.txt``)
+   :header-rows: 1
+
+   * - Stage
+     - Tile
+     - Top
+   * - synthesis and constraint checks
+     - under 1 (not logged)
+     - under 1 (not logged), beside the tile's stages
+   * - floorplan, grid, scan insertion
+     - 0.1, 0.4, 0.1
+     - 0.0, 1.5, 0.7 (scan after placement)
+   * - placement, stitching
+     - 2.5, 0.1
+     - 2.4
+   * - clock tree
+     - 2.2
+     - 2.5
+   * - global route and repair
+     - in the route stage
+     - 3.1
+   * - detailed route
+     - 23.1 (with global route and repair)
+     - 96.2
+   * - extraction, ECO
+     - 0.3, 3.9
+     - 26.6 (first round), 3.5 (later rounds)
+   * - Vt stage, finish, views
+     - none, 0.8, 0.8 a corner (side by side)
+     - 1.0, 0.6, 1.5
+   * - sign-off
+     - 19.7 at -j 4 beside the top's flow (20.4 when run again at c18b5b6)
+     - 66 at -j 4 beside the tile's run and the own checks (failed two checks, see above); 34.9 at -j 8 alone
+       (top-signoff-7)
+   * - hand-off, own checks
+     - hand-off of both levels about 7 (not logged); own checks 27 at three a time, beside the top's first sign-off
+       run
+     - (same)
+
+From the empty folder to the top's views took 176.0 minutes (tile 34.8, top 141.2); with the sign-off runs, the
+hand-off and the own checks the stages add up to about 4.6 hours (176 to the views, 66 for the top's sign-off at -j 4, about 35 for the hand-off and own checks; the
+tile's sign-off runs beside the top's flow), under the six-hour target, but this is a sum of
+stages run in three pieces, not one uninterrupted ``make signoff`` of one commit.
+
+Figures against the earlier runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile repeated tile-route-7, tile-eco-4 and tile-final-8 exactly: 219,823 um of wire after its route stage with
+no marker, the ECO's 23 nets routed with no marker, setup +6.2 ps (slow), hold +10.2 ps (fast), 27,340 cells, 0.2%
+SLVT; its sign-off passed (SIGNOFF PASS, 28 checks; the lock check had no locked copy to compare with from the clean
+clone's folder and was not applicable there, and passed when run from the working checkout, ``--only lock``, at
+both levels).
+
+The top's placement and tree gave top-route-9's figures (placement +72.0 ps, 34,837 cells, 0.0% SLVT; tree +7.2 ps
+setup and -4.5 ps hold at the slow corner, seven leaves split), and top-route-10 ran on top-route-9's tree, so up to
+the tree no figure differs. The global route does:
+
+.. list-table:: Global route stage, top-route-10 (earlier machine) against rebuild-2
+   :header-rows: 1
+
+   * - Figure
+     - top-route-10
+     - rebuild-2
+   * - clock nets alone
+     - 44,080 um, held lines 33,159 um
+     - 44,079 um, held lines 33,158.0 um
+   * - signals: extra iterations, wire
+     - 3, 572,297 um
+     - 6, 576,990 um
+   * - setup and hold slow before repair
+     - -4.1, -15.2 ps
+     - -2.3, -15.0 ps
+   * - after one repair round: setup slow, hold slow and fast
+     - +25.5, +5.0, +5.3 ps
+     - +19.4, +5.0, +5.3 ps
+   * - cells
+     - 38,797
+     - 38,814
+
+So the top parted from the earlier machine's build again, at or before the clock nets' global route, with the
+placement's and tree's recorded figures equal. Three probes ran the route stage's first global route again on
+rebuild-2's tree database, each on three processors (``taskset``): with the stage's settings (A), with glibc's
+choice of processor-specific code held to the x86-64-v2 level (``GLIBC_TUNABLES=glibc.cpu.hwcaps=-FMA,-AVX2,-AVX,...``,
+B), and with 8 threads instead of 12 (C). All three gave 44,079 and 576,990 um. So on this machine neither the
+libraries' processor-specific code paths nor the thread count changes the global route; what differs between the
+machines (the processor, the operating system and its libraries, or the tool's build) was not found, since the
+earlier databases are gone. ``scripts/fingerprint.sh`` now prints the MD5 of every stage product, and
+``runs/rebuild-2-fingerprints.txt`` (generated by it, committed) holds rebuild-2's, so that the next machine can find
+the first stage that differs.
+
+The detailed route shows a second cause, in the flow: its repair steps stop on a wall-clock budget
+(``TOP_ROUTE_BUDGET``, 150 minutes), so a faster machine runs more steps. Here the passes took 40% of
+top-route-10's time, and the stage ran eight steps where top-route-10 ran three::
+
+   droute: step 0 (7 0 3 8 0 8 0.95 1 true), 24155 markers, 24.7 min
+   droute: step 1 (7 -2 3 8 8 8 0.95 1 true), 5100 markers, 54.3 min
+   droute: step 2 (7 0 8 8 32 16 0.95 0 false), 459 markers, 70.7 min
+   droute: step 3 (7 -1 8 8 32 16 0.95 0 false), 77 markers, 76.4 min
+   droute: step 4 (7 -2 8 8 32 16 0.95 0 false), 27 markers, 80.3 min
+   droute: step 5 (7 -3 8 8 32 16 0.95 0 false), 22 markers, 83.8 min
+   droute: step 6 (7 -4 8 8 32 16 0.95 0 false), 22 markers, 87.2 min
+   droute: step 7 (7 -5 8 8 32 16 0.95 0 false), 0 markers, 95.7 min
+
+The route stage ended with no marker (top-route-10: 413 after its budget), 535,857 um of wire and 493,476 vias. The
+ECO budgets (``TOP_ECO_BUDGET``, ``TOP_ECO_ROUND_BUDGET``) are of the same kind. A budget in steps instead of
+minutes would make the number of steps the same on every machine; it was not changed here, because the change
+reruns the top's route and ECO stages.
+
+Extracted on the routed database (the ECO's first figures): setup -3.8 ps (slow), hold -2.4 ps (slow) and -4.1 ps
+(fast), 82 slew violations, worst register clock pin slew 45.9 ps, tile clock pins 244.4 to 249.2 ps (slow). The
+ECO inserted four slew buffers, resized twelve cells (eleven Vt swaps), swapped pins on one and inserted twelve
+hold buffers, and routed the 70 changed nets among 39,272 held ones: 26 steps, 20.9 minutes, two markers left
+(M2 shorts between ``u_bridge/net4435`` and ``net7698`` and between ``u_csr/_0436_`` and ``net7700``). Neither
+marker had a clock net. The later rounds' stage routed those four nets again with everything else held: no
+marker after four steps in 0.4 minutes, no antenna violation. The Vt stage swapped 41 cells to SLVT (setup +4.2 to
++16.6 ps). The finished top: setup +16.6 ps (slow), hold +6.3 ps (slow) and +2.8 ps (fast), 38,830 cells, 0.5%
+SLVT, worst register clock pin slew 45.9 ps; mean clock latency 514.4 ps (slow) and 312.6 ps (fast), tile clock
+pins 244.6 to 249.4 ps (slow), ``hclk`` 187.6 ps (slow); DFE registers -4.0 to +0.2 ps and egress registers -11.1
+to -7.0 ps about the mean (slow). So this build, which differs from the earlier machine's from its global route on,
+reached a routed, repaired top with no marker through the scripted stages, with no hand step.
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's sign-off passed at 3577db5 and again at c18b5b6 (tile-final-9; 19.7 and 20.4 minutes). The top's
+sign-off, run again alone after the collision above (``signoff run signoff/cgra_top.toml -j 8 --record``, 34.9
+minutes), passed::
+
+   SIGNOFF PASS cgra_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its figures (top-signoff-7): setup +16.6 ps (SS), +146.0 ps (TT), +187.7 ps (FF); hold +6.3 ps (SS), +6.8 ps (TT),
++2.8 ps (FF), both modes; 164.98 mW with each tile at the 19.56 mW of its own run; 535,922 um of wire and 494,023
+vias, no router marker; static drop 0.91% at the top alone; DRC on 282 of 1,410 windows with no rule beyond a stock
+block's; 38,830 cells. ``--record`` wrote its 14 figures to ``runs/signoff.csv`` (cell area 6,601.5 um2 against
+6,769.9, power 164.98 mW against 165.27, wire 535,922 um against 564,167 of top-signoff-6). Every own check passed
+(own-checks-6, ``runs/own-checks.rst``), the tile's hand-off set passed with its manifest, and the top's failed its
+Liberty check on one output arc (handoff-3, ``runs/handoff.rst``).
+
+What rebuild-2 does not show: one uninterrupted ``make signoff`` of one commit within six hours, and the release
+run (``--release``), which were not run in the time of this record.

@@ -101,3 +101,10 @@ tile-final-7,signoff,6.2,,10.2,,0,14053,"whole sign-off run of the tile at commi
 tile-views-4,views,,,,,,,"tile-boundary paths, views against flat timing, on top-route-10's routed netlist and SPEF with the tile of tile-final-7 (func, 3 threads, 42 min): into tiles setup view optimistic by up to 35.7 ps slow and 27.3 ps fast, hold pessimistic by up to 38.9 ps; out of tiles within 8.6 ps; worst flat boundary slack setup +447.9 ps, hold +0.28 ps (slow)"
 tile-final-8,signoff,6.2,,10.2,,0,14053,"whole sign-off run of the tile at commit 2c1b730 (make signoff-tile, 4 threads, 45 min beside the top's ECO): SIGNOFF PASS, 29 checks"
 top-eco-6,eco,-34.1,-227.7,-3.1,,26,,"ECO on top-route-10 (flow of commit d74abeb): round 1 repeated top-eco-5 to the marker (2,847 ... 26 in 181 min beside other runs); round 2 on the 31 nets of the 26 markers (six clock nets) left 2,150 markers after its 70.4-min first pass and was stopped in its second step; no database"
+tile-final-9,signoff,6.2,,10.2,,0,14053,"rebuild-2: the tile from an empty build folder on another machine (make signoff at commit 3577db5, 19.7 min at 4 threads beside the top's flow): wire 219,823 um and every figure as tile-final-8; SIGNOFF PASS, 28 checks (lock not applicable from the clean clone's folder; passed from the working checkout)"
+rebuild-2-groute,route,19.4,0.0,5.0,0,,,"rebuild-2: the top's global route on the machine of rebuild-2: placement and tree figures as top-route-9, but 6 extra iterations, 44,079 um of clock nets and 576,990 um of signals (top-route-10: 3, 44,080 and 572,297 um), 38,814 cells; probes with glibc's processor-specific code held to x86-64-v2 and with 8 threads gave the same wire"
+rebuild-2-route,route,,,,,0,,"rebuild-2: detailed route stage, 12 threads: 24,155 markers after the first pass (24.7 min), 0 after eight steps (95.7 min; the wall-clock budget let more steps run than on the earlier machine); 535,857 um, 493,476 vias; extracted setup -3.8 ps, hold -4.1 ps (fast), 82 slew violations"
+rebuild-2-eco,eco,16.6,0.0,2.8,,0,,"rebuild-2: ECO (4 slew buffers, 11 Vt swaps, 1 resize, 1 pin swap, 12 hold buffers; 70 nets routed among held wires, 2 markers after 26 steps in 20.9 min), second round on 4 nets with no marker (3.5 min), Vt stage 41 SLVT swaps; finished top 38,830 cells, 0.5% SLVT, clock pin slew 45.9 ps; figures after the Vt stage"
+top-signoff-7,signoff,16.6,,2.8,,0,140349,"rebuild-2: whole sign-off run of the top (signoff run --record, 8 threads, 34.9 min, alone) on the flow products of commit c18b5b6: SIGNOFF PASS, 28 checks; 164.98 mW, 535,922 um, IR 0.91% at the top; an earlier run beside the tile's failed levels and record while the tile's report was being rewritten"
+own-checks-6,own,6.2,,2.8,,,,"rebuild-2: every own check passed (own-ir after top-signoff-7): flat timing, tile edge (views into tiles up to 37.3 ps optimistic on setup), scan of 36 chains, per-instance drop worst 1.28%"
+handoff-3,handoff,,,,,,,"rebuild-2: tile set passes 8 of 8 checks with its manifest; top set: LEF and SDC pass, Liberty fails at each corner on ahb_hrdata[9] clock-to-output (5.2 to 7.5 ps optimistic), no manifest"

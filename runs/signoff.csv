@@ -13,16 +13,16 @@ cgra_tile,synth_cells,25586
 cgra_tile,timed_endpoints,10860
 cgra_tile,wire_length_um,219879
 cgra_top,bench_samples_per_kcycle,1000
-cgra_top,cell_area_um2,6769.89
+cgra_top,cell_area_um2,6601.52
 cgra_top,core_area_um2,140349
 cgra_top,die_area_um2,140349
 cgra_top,excepted_endpoints,360
 cgra_top,exceptions,18
-cgra_top,hold_slack_ns,0.00365
+cgra_top,hold_slack_ns,0.002827
 cgra_top,max_delays_ns,3.51725
 cgra_top,period_ns,1.01725
-cgra_top,power_mw,165.269
-cgra_top,setup_slack_ns,0.022701
+cgra_top,power_mw,164.979
+cgra_top,setup_slack_ns,0.016579
 cgra_top,synth_cells,34768
 cgra_top,timed_endpoints,48054
-cgra_top,wire_length_um,564167
+cgra_top,wire_length_um,535922

@@ -12,14 +12,15 @@ scripts, the tile once and placed eight times under the top.
 
 ![routed top](doc/figures/top_final.png)
 
-The routed top of the earlier build (top-clock-1, flow of commit 6db37ae). The tile's and the placed top's pictures
-are in `doc/figures`.
+The finished top of run rebuild-2 (flow of commit c18b5b6). The tile's and the placed top's pictures are in
+`doc/figures`.
 
-**Status.** The tile built by this commit's flow is signed off (tile-final-8 at commit 2c1b730, SIGNOFF PASS). The top passed a whole
-sign-off run once (top-signoff-6) on an earlier build machine and an earlier flow. The flow has changed since, at the
-causes of the earlier workarounds (see Status below), and this commit's flow has not yet been run to a sign-off of
-the top, so the top's figures below come from the earlier build, the top is not signed off on this commit, and no
-release is tagged.
+**Status.** Both levels are signed off on this flow, built from an empty build folder: run rebuild-2 (`make signoff`
+on a clean clone, started at commit 3577db5 and resumed at c18b5b6 after a Makefile fault; the flow stages are the
+same files in both) gave SIGNOFF PASS for the tile (tile-final-9, 28 checks) and for the top (top-signoff-7, 28
+checks, run with `--record`), and every own check passed. The top's hand-off set fails its Liberty check on one
+output arc (5.2 to 7.5 ps), the run was not one uninterrupted `make signoff` of one commit, and this commit adds
+records and a hand-off check fix after it, so release 1.0 is not tagged (see Status).
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the review table is
 `doc/design_review.rst`, and what chip integration needs is in `doc/integration.rst`. Run records are in `runs/`, with
@@ -27,36 +28,46 @@ the table of runs in `runs/runs.csv`, and `runs/signoff.csv` holds the figures o
 
 ## Targets and results
 
-The RTL is that of commit d679b88, frozen (see the specification's Verification section). The tile's timing and size
-figures come from tile-final-6, the whole sign-off run (SIGNOFF PASS, 29 checks) on the tile of this commit's tile
-flow; its other figures are the same in tile-final-4 (flow of commit 307a8e6) and tile-final-6. The top's come
-from the flow of commit 6db37ae: top-place-10, top-cts-7, top-route-8, top-eco-3, top-clock-1 and top-vt-2, the whole
-sign-off run top-signoff-6 and the own checks own-checks-5. The targets are the specification's, at SS, 0.63 V,
-100 C with 5% OCV (hold at FF too).
+The RTL is that of commit d679b88, frozen (see the specification's Verification section). All figures come from run
+rebuild-2 (`runs/rebuild.rst`): the tile's from its whole sign-off run tile-final-9, the top's from its whole sign-off
+run top-signoff-7, both on the products of the flow of commit c18b5b6, and the own checks of that run
+(own-checks-6, own IR check after top-signoff-7). The targets are the specification's, at SS, 0.63 V, 100 C with 5%
+OCV (hold at FF too).
 
 | Target | Specification | Tile | Top | Runs |
 |---|---|---|---|---|
-| core clock | 983.04 MHz (1017.25 ps), 30 ps setup uncertainty | +6.2 ps at the slow corner, extracted | +22.7 ps at SS, +154.0 ps at TT, +194.1 ps at FF, extracted (egress arbiter) | tile-final-6, top-signoff-6 |
-| hold | met at FF with 8 ps uncertainty | +10.2 ps, extracted | +3.7 ps at FF, +11.8 ps at TT, +20.7 ps at SS, extracted, both modes | tile-final-6, top-signoff-6 |
-| AHB-Lite clock | 400 MHz, asynchronous, 75 ps uncertainty | n/a | met, extracted (setup and hold; 122 crossings listed and passed) | top-signoff-6 |
-| scan shift | 100 MHz | timed in sign-off (shift mode), every chain shifted in simulation | 36 chains shifted in simulation in the final netlists; shift mode timed and met | tile-final-4, own-checks-5, top-signoff-6 |
+| core clock | 983.04 MHz (1017.25 ps), 30 ps setup uncertainty | +6.2 ps at the slow corner, extracted | +16.6 ps at SS, +146.0 ps at TT, +187.7 ps at FF, extracted | tile-final-9, top-signoff-7 |
+| hold | met at FF with 8 ps uncertainty | +10.2 ps, extracted | +2.8 ps at FF, +6.8 ps at TT, +6.3 ps at SS, extracted, both modes | tile-final-9, top-signoff-7 |
+| AHB-Lite clock | 400 MHz, asynchronous, 75 ps uncertainty | n/a | met, extracted (setup and hold; 122 crossings listed and passed) | top-signoff-7 |
+| scan shift | 100 MHz | timed in sign-off (shift mode), every chain shifted in simulation | 36 chains shifted in simulation in the final netlists (10,497 shifts); shift mode timed and met (+591.6 ps setup at SS) | tile-final-9, own-checks-6, top-signoff-7 |
 | throughput | 1000 samples per kcycle | 1000, every overflow and drop flag clear | (same bench) | bench `+test=workload` |
-| DFE, egress, AHB-Lite budgets | 660 ps, 460 ps, 1.1 ns from the mean clock arrival | n/a | met, extracted; every port register within 5% of the period of the mean arrival (clocks check passed) | top-signoff-6 |
-| clock slew | 60 ps at TT | met (tile-final-4) | met at every register clock pin (clocks check passed); 54.5 ps at the slow corner in the flow's extracted timing, after the clock leaf split | top-clock-1, top-signoff-6 |
-| Vt mix | SLVT at most 28% of cells | 0.2% | 0.9% | tile-final-4, own-checks-5 |
-| tile outline | 1:1.2 at 48% | 108.432 x 129.600 um (1:1.195), 47.8% routed | n/a | tile-final-4 |
-| pins and layers | tile ports on the spine edge, signals through M6; top signals through M7, M8 and M9 power only | 403 pins on M5 at the spine edge, signals on M2 to M6 | DFE west, egress east, AHB-Lite and scan north, every port buffered; routed on M2 to M7, no router marker, wire 564,167 um | tile-final-4, top-clock-1, top-signoff-6 |
-| top floorplan | two rows of four around a spine, channels at most 12 um | n/a | die 468.720 x 299.430 um, channels 11.664 um, spine 40.230 um (rows 40.5% full) | top-place-10, top-route-8 |
+| DFE, egress, AHB-Lite budgets | 660 ps, 460 ps, 1.1 ns from the mean clock arrival | n/a | met, extracted; DFE registers -4.0 to +0.2 ps and egress registers -11.1 to -7.0 ps about the mean arrival of 514.4 ps (slow; clocks check passed) | top-signoff-7 |
+| clock slew | 60 ps at TT | met | met at every register clock pin (clocks check passed); 45.9 ps at the slow corner in the flow's extracted timing | tile-final-9, top-signoff-7 |
+| Vt mix | SLVT at most 28% of cells | 0.24% | 0.45% of the top's own cells, 0.27% of the array | own-checks-6 |
+| tile outline | 1:1.2 at 48% | 108.432 x 129.600 um (1:1.195), 47.8% routed | n/a | tile-final-9 |
+| pins and layers | tile ports on the spine edge, signals through M6; top signals through M7, M8 and M9 power only | 403 pins on M5 at the spine edge, signals on M2 to M6 | DFE west, egress east, AHB-Lite and scan north, every port buffered; routed on M2 to M7, no router marker, wire 535,922 um | tile-final-9, top-signoff-7 |
+| top floorplan | two rows of four around a spine, channels at most 12 um | n/a | die 468.720 x 299.430 um, channels 11.664 um, spine 40.230 um | top-signoff-7 |
 | supply | bumps on a 50 um pitch, VDD and VSS alternating | grid of M1 and M2 rails, M5 and M6 straps | 60 bump pads in a checkerboard, each three 3 um M9 bars across a 16 um square, joined by the net's straps | top-grid-5 |
-| static IR | 3% per rail in every tile instance at 1.25 times peak; 0.4% in the tile at the workload | 0.326% (VDD), 0.311% (VSS) at 19.6 mW | worst 1.28% (u_tile1, VSS) at 1.25 times the workload, the top's drop at the instance pins plus the tile's own; 0.76% (VSS) and 0.68% (VDD) at the top alone in sign-off | own-checks-5, top-signoff-6 |
-| DRC and LVS | no class of error beyond a stock block's | clean | DRC passed (282 of 1,410 windows, no rule beyond a stock block's); LVS passed (metal traced to every pin, wells tapped) | tile-final-4, top-signoff-6 |
-| size | about 23,000 cells per tile, 16,500 at the top | 25,586 synthesized, 27,341 placed | 34,768 synthesized (size check passed), 39,903 routed | first synthesis, tile-final-6, top-signoff-6 |
-| function | bench, coverage and mutants | 12 of 12 runs pass; coverage and mutants pass | 12 of 12 runs pass; lines 98.8%, branches 98.3%; mutants 93.3% (28 of 30) and 100% in control; gate-level simulation of the synthesized and final netlists passed; rtl check passed | tile-final-4, top-signoff-6 |
+| static IR | 3% per rail in every tile instance at 1.25 times peak; 0.4% in the tile at the workload | 0.326% (VDD), 0.311% (VSS) at 19.6 mW | worst 1.28% (u_tile1, VSS) at 1.25 times the workload, the top's drop at the instance pins plus the tile's own (table in the specification's Power grid section); 0.91% at the top alone in sign-off | own-checks-6, top-signoff-7 |
+| DRC and LVS | no class of error beyond a stock block's | clean | DRC passed (282 of 1,410 windows, no rule beyond a stock block's); LVS passed (metal traced to every pin) | tile-final-9, top-signoff-7 |
+| size | about 23,000 cells per tile, 16,500 at the top | 25,586 synthesized, 27,340 placed | 34,768 synthesized (size check passed), 38,830 in the finished top | first synthesis, tile-final-9, top-signoff-7 |
+| function | bench, coverage and mutants | 12 of 12 runs pass; coverage and mutants pass | 12 of 12 runs pass; lines 98.8%, branches 98.3%; mutants 93.3% (28 of 30) and 100% in control; gate-level simulation passed; rtl check passed | tile-final-9, top-signoff-7 |
 
 ## Status
 
 Closed at this commit:
 
+- both levels built from an empty build folder on a new machine and signed off (rebuild-2): the tile repeated its
+  earlier figures to the micron of wire (SIGNOFF PASS, tile-final-9); the top's route stage ended with no marker,
+  its ECO routed its 70 changed nets among held wires (two markers, cleared by the second round in 3.5 minutes),
+  and its whole sign-off run passed (top-signoff-7: setup +16.6 ps at SS, hold +2.8 ps at FF, 164.98 mW, 535,922 um
+  of wire, DRC and LVS passed); `runs/signoff.csv` holds that run's figures
+- every own check passed on rebuild-2 (own-checks-6): x-propagation, scan shift of all 36 chains, Vt mix, clocks,
+  flat timing of both modes at both corners (setup +6.2 ps, hold +2.8 ps worst), the tile-boundary comparison on
+  the finished top, and the per-instance drop (worst 1.28%, table in the specification's Power grid section)
+- two faults that only a clean build shows, fixed: the top's finish stamp did not wait for the tile's abstract and
+  GDS (and a clean build would have streamed the top without the tile's layout), and the top's typical model did
+  not wait for the tile's typical view; the hand-off Liberty check no longer stops on the path of `rst_n`
 - the specification, the interface document, the review table (R1 to R18) and the integration notes for the chip
   team (`doc/integration.rst`; its figures name their runs, most of them the earlier build's); the specification's
   Power grid section gives both levels' grids, bump pads and sources with the scripts that draw them
@@ -96,39 +107,32 @@ Closed at this commit:
 
 Open:
 
-- the clean run: `make signoff` from a clean checkout of this commit has not been run to its end. The top's
-  route on this commit's flow reached its ECO stage (below), so its Vt stage, finish, views, sign-off and own checks,
-  the hand-off of the top, the comparison of every tile-boundary path between views and flat timing on the final
-  top (`make own-tile-edge`, now one of the own checks), the per-instance drop table and release 1.0 wait for it
-- the six-hour target for the whole rebuild is not met. On this machine (15 cores) the top's detailed route stage
-  alone took 180 minutes in top-route-10 (first pass 62.6 minutes, second 76.8) and still left 413 markers, and
-  the top's ECO and Vt stages, finish, views and sign-off follow it; the table of stage times will come from the
-  clean run
-- the 14 um of global-route wire by which rebuild-1 differed from the earlier machine's build: on one machine the
-  top repeats exactly, the processor count is not the cause, and the earlier databases are gone, so the stage where
-  the machines part was not found; that a differing build still reaches SIGNOFF PASS through the scripted ECO stages
-  has not been shown
-- the top's global route stage now routes the clock nets alone and holds them while the signals route, because the
-  router's rip-up had moved the trunk into a staircase across the spine (top-route-9: taps 75 to 80 ps late, a
-  register clock pin at 87.0 ps). On the same tree (top-route-10) the extracted worst register clock pin is 46.7 ps
-  at the slow corner and the eight tile clock pins lie within 5.5 ps; but the detailed route left 413 markers after
-  its 150-minute budget (180 minutes in all), and the extracted top fails setup by 34.1 ps (egress arbiter) and
-  hold by 3.1 ps, with 148 slew violations on five nets. Its ECO (five slew buffers, seven Vt swaps, eight hold
-  buffers, 64 nets) now routes its nets and the 233 nets of the route stage's markers among held wires: in
-  top-eco-5 (commit 7ab9618) that took 169 minutes and left 26 markers (13 of them where clock nets cross the
-  egress FIFO of column 1), and no database. top-eco-6 (commit d74abeb) repeated that first round to the marker and routed the 31 nets of
-  the 26 markers in a second round; with six clock nets of the tree among them, its first pass took 70 minutes
-  and left 2,150 markers, and the run was stopped. From commit 7d7d535 the first round is a stage of its own that
-  saves `8_eco_round1.odb`, and the later rounds (`flow/top_eco_rounds.tcl`) keep clock nets held where a marker
-  has another signal net; both ran only with a stand-in router on the tile. The first-round stage was started on
-  this commit's flow (top-eco-7) and had not finished when this was written. So the top's ECO, Vt stage, finish,
-  views and sign-off on this commit's flow are not done (`runs/top-route.rst`)
-- the tile views' setup checks at the tile's inputs are scalars at zero input slew: with the routed top's wires
-  (tile-views-4, top-route-10 before its ECO) they read setup up to 35.7 ps optimistic and hold up to 38.9 ps
-  pessimistic at the slow corner against flat timing, on boundary paths whose worst flat setup slack is +447.9 ps;
-  out of the tiles they stay within 8.6 ps, with the worst flat hold slack +0.28 ps (`runs/tile-views.rst`); the flat timing check (`scripts/own_flat_timing.tcl`) reads the tiles'
-  SPEF with `-path`, which leaves every net across a tile's edge without its wire, so its earlier figures at the
-  tiles' edges (own-checks-5) were timed without those wires
+- one uninterrupted `make signoff` of one commit: rebuild-2 ran in pieces (it stopped at once at 83e6227 and after
+  176 minutes at 3577db5 on two Makefile faults that only a clean build shows, both fixed; at c18b5b6 the top's
+  sign-off was started by hand beside the make's own, which collided with it, so the top was judged again alone
+  with `--record`), and this commit changes records and the hand-off check after it. So no `make signoff` of this
+  commit has run, and release 1.0 is not tagged
+- the six-hour target: the stages of rebuild-2 add up to about 4.6 hours on this machine (tile 34.8 minutes, the
+  top to its views 141.2, the top's sign-off 66 minutes at 4 threads beside the tile's, hand-off and own checks
+  about 35), under six, but as a sum of pieces, not one run; the earlier machine took 180 minutes for the top's
+  detailed route alone (`runs/rebuild.rst`)
+- the top's hand-off set: its Liberty check fails at every corner on the clock-to-output arc of `ahb_hrdata[9]`
+  (model 5.2 to 7.5 ps below sta; cause not examined), so no manifest is written and the set is not handed over;
+  the tile's set passes every check (`runs/handoff.rst`)
+- the top builds differently on different machines: on this machine its placement and tree gave the recorded
+  figures, but its global route gave 576,990 um of signal wire against 572,297 um on the earlier machine
+  (top-route-10), and the cause was not found; on this machine the libraries' processor-specific code and the
+  thread count do not change it (probes). The differing build reached SIGNOFF PASS through the scripted stages with
+  no hand step. `runs/rebuild-2-fingerprints.txt` holds each stage product's MD5 for the next comparison
+- the route and ECO stages stop their repair steps on wall-clock budgets (`TOP_ROUTE_BUDGET`, `TOP_ECO_BUDGET`,
+  `TOP_ECO_ROUND_BUDGET`), so a faster machine runs more steps: rebuild-2's route stage ran eight steps to no
+  marker where top-route-10 stopped after three with 413. Budgets in steps would remove that; not changed, since it
+  reruns the top's route
+- the tile views' setup checks at the tiles' inputs are scalars at zero input slew: on the finished top they read
+  setup up to 37.3 ps optimistic (slow) and 28.3 ps (fast) against flat timing, and hold up to 1.5 ps optimistic out
+  of the tiles (own-tile-edge, rebuild-2); the integration notes give the margins; the flat timing check
+  (`scripts/own_flat_timing.tcl`) reads the tiles' SPEF with `-path`, which leaves every net across a tile's edge
+  without its wire
 - the router's `check_drc` lists markers that the router itself and sign-off's DRC pass (480 in the tile's route
   stage database, 8 more after the tile's ECO route); the ECO lists them and leaves them to sign-off's DRC
 - weaknesses: the top's size (34,768 cells against the plan's 16,500, most of it in the flop-array FIFOs); two mutant
@@ -138,7 +142,7 @@ Open:
   source the sign-off installation's `sdc.tcl`, so the hand-off SDC cannot be read without it; the tile's hand-off
   netlist keeps its fill and tap cells, which have no timing view; the top's grid stage warns that it put no M6 to
   M7 via at 48 VSS crossings, all at x = 361.368 um where the column-3 tiles' straps begin (PDN-0110, on an
-  intersection 4 nm wide), not examined further, though sign-off's grid and IR checks passed on the earlier build;
+  intersection 4 nm wide), not examined further, though sign-off's grid and IR checks passed (top-signoff-7);
   the top's LEF has VDD and VSS pins only as small edge stubs, not at the M9 bump pads, so the chip team takes the
   bump sites from the bump list
 
@@ -165,5 +169,6 @@ contain. Nothing else is installed.
 `build/` holds every product and is not committed. A stage reruns when the content of its inputs changes, not their
 dates, and each stage appends its start and end to `build/stage_times.txt`. `NUM_THREADS` (8) and the top's
 `TOP_THREADS` (12) are pinned, so that runs repeat exactly: on one machine two builds of the top were equal through
-the first detailed pass, and on another machine the tile repeated exactly while the top's global route differed by
-14 um of wire (`runs/rebuild.rst`).
+the first detailed pass; on two other machines the tile repeated exactly while the top's global route differed
+(by 14 um of wire in rebuild-1, by 4,693 um in rebuild-2; `runs/rebuild.rst`). `scripts/fingerprint.sh BUILD` prints
+the MD5 of every stage product, and `runs/rebuild-2-fingerprints.txt` is its output for rebuild-2.
