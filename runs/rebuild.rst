@@ -363,5 +363,10 @@ block's; 38,830 cells. ``--record`` wrote its 14 figures to ``runs/signoff.csv``
 (own-checks-6, ``runs/own-checks.rst``), the tile's hand-off set passed with its manifest, and the top's failed its
 Liberty check on one output arc (handoff-3, ``runs/handoff.rst``).
 
-What rebuild-2 does not show: one uninterrupted ``make signoff`` of one commit within six hours, and the release
-run (``--release``), which were not run in the time of this record.
+The release bars were then applied from the clean clone at commit b753843 to the same products, each level into a folder of its own
+(``signoff run ... --release --out``): the tile passed (``SIGNOFF PASS cgra_tile: 28 passed``, 21.2 minutes at -j 4);
+the top's release run (-j 8) had passed every check but ``rtl``, ``drc``, ``levels``, ``goals`` and ``faults`` when
+this record was written, and its verdict is not known.
+
+What rebuild-2 does not show: one uninterrupted ``make signoff`` of one commit within six hours, and the top's
+release verdict.
