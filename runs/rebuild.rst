@@ -365,8 +365,7 @@ Liberty check on one output arc (handoff-3, ``runs/handoff.rst``).
 
 The release bars were then applied from the clean clone at commit b753843 to the same products, each level into a folder of its own
 (``signoff run ... --release --out``): the tile passed (``SIGNOFF PASS cgra_tile: 28 passed``, 21.2 minutes at -j 4);
-the top's release run (-j 8) had passed every check but ``rtl``, ``drc``, ``levels``, ``goals`` and ``faults`` when
-this record was written, and its verdict is not known.
+the top passed too (``SIGNOFF PASS cgra_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults``,
+37.9 minutes at -j 8 beside the tile's).
 
-What rebuild-2 does not show: one uninterrupted ``make signoff`` of one commit within six hours, and the top's
-release verdict.
+What rebuild-2 does not show: one uninterrupted ``make signoff`` of one commit within six hours.

@@ -111,8 +111,9 @@ Open:
   176 minutes at 3577db5 on two Makefile faults that only a clean build shows, both fixed; at c18b5b6 the top's
   sign-off was started by hand beside the make's own, which collided with it, so the top was judged again alone
   with `--record`), and this commit changes records and the hand-off check after it. So no `make signoff` of this
-  commit has run, and release 1.0 is not tagged. The release bars (`signoff run --release`) passed on the
-  tile of rebuild-2; the top's release run had not ended when this was written
+  commit has run, and release 1.0 is not tagged. The release bars (`signoff run --release`) passed on both
+  levels of rebuild-2 (tile 28 checks, top 29), but release 1.0 waits for the uninterrupted run and the top's
+  hand-off
 - the six-hour target: the stages of rebuild-2 add up to about 4.6 hours on this machine (tile 34.8 minutes, the
   top to its views 141.2, the top's sign-off 66 minutes at 4 threads beside the tile's, hand-off and own checks
   about 35), under six, but as a sum of pieces, not one run; the earlier machine took 180 minutes for the top's
