@@ -141,7 +141,11 @@ ci:
 # fails. A sign-off run that passed is
 # kept until the committed files or its level's products change, so that a
 # second make signoff resumes where the first one stopped.
+# The tile's run shares the machine with the top's flow; the top's runs alone.
+# SIGNOFF_FLAGS passes more options to every run, such as --release or --record.
 SIGNOFF_THREADS ?= 4
+SIGNOFF_TOP_THREADS ?= 8
+SIGNOFF_FLAGS ?=
 SIGNOFF_TILE_PRODUCTS = $(TILE_DIR)/1_synth.v $(TILE_DIR)/9_final.odb $(TILE_DIR)/9_final.gds $(TILE_RAM_LIBS)
 SIGNOFF_TOP_PRODUCTS = $(TOP_DIR)/1_synth.v $(TOP_DIR)/9_final.odb $(TOP_DIR)/9_final.gds $(TILE_VIEWS) \
   $(TILE_DIR)/9_final.gds $(TILE_RAM_LIBS)
@@ -165,13 +169,13 @@ define signoff_stamp
 	@scripts/stamp $@ "" $$(git ls-files) $(2)
 endef
 
-# usage: $(call run_signoff,LEVEL)
+# usage: $(call run_signoff,LEVEL,THREADS)
 # The pass file is written only on SIGNOFF PASS; any other end leaves the run to
 # be made again.
 define run_signoff
 	rm -f $(SIGNOFF_DIR)/$(1).pass
 	start=$$(date +%s); \
-	if signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1; then \
+	if signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1; then \
 	  cp $< $(SIGNOFF_DIR)/$(1).pass; \
 	fi; \
 	echo "$(1) signoff $$start $$(date +%s)" >> $(BUILD)/stage_times.txt; \
@@ -185,10 +189,10 @@ $(SIGNOFF_DIR)/cgra_top.hash: FORCE | $(SIGNOFF_TOP_PRODUCTS)
 	$(call signoff_stamp,cgra_top,$(SIGNOFF_TOP_PRODUCTS))
 
 $(SIGNOFF_DIR)/cgra_tile.pass: $(SIGNOFF_DIR)/cgra_tile.hash
-	$(call run_signoff,cgra_tile)
+	$(call run_signoff,cgra_tile,$(SIGNOFF_THREADS))
 
 $(SIGNOFF_DIR)/cgra_top.pass: $(SIGNOFF_DIR)/cgra_top.hash
-	$(call run_signoff,cgra_top)
+	$(call run_signoff,cgra_top,$(SIGNOFF_TOP_THREADS))
 
 signoff-tile: $(SIGNOFF_DIR)/cgra_tile.pass
 signoff-top: $(SIGNOFF_DIR)/cgra_top.pass

@@ -130,11 +130,11 @@ if {$setup < 0 || $hold < 0 || $slews > 0 || $loads > 0} {
 source scripts/eco_route.tcl
 set_routing_layers -signal M2-M6 -clock M2-M6
 if {$edited} {
-  route_changed_nets $changed $out_dir/reports/8_eco_drc.rpt 30
+  route_changed_nets $changed $out_dir/reports/8_eco_drc.rpt 25
   set markers 0
   check_antennas -report_file $out_dir/reports/8_eco_antenna.rpt
 } elseif {$markers > 0} {
-  set markers [route_in_steps open $out_dir/reports/8_eco_drc.rpt 60]
+  set markers [route_in_steps open $out_dir/reports/8_eco_drc.rpt 25]
   check_antennas -report_file $out_dir/reports/8_eco_antenna.rpt
 }
 puts "eco: $markers markers left"

@@ -48,17 +48,19 @@ export TOP_CLOCK_LAYERS = M4-M7
 # detailed route
 # A pass of the router that rips up every net takes 45 to 64 minutes at the
 # top. The route stage runs the router's two first passes and then repair
-# passes at the markers; no repair pass starts after TOP_ROUTE_BUDGET minutes,
-# and the database is saved in every case.
-export TOP_ROUTE_BUDGET = 150
+# passes at the markers, at most TOP_ROUTE_STEPS of them (25 is the whole
+# repair schedule of scripts/top_back_droute.tcl), and the database is saved in
+# every case. The limits count steps, not minutes, so that the stages write the
+# same database on a faster or slower machine.
+export TOP_ROUTE_STEPS = 25
 
 # ECO route
-# The first round of the ECO's held route stops starting repair passes after
-# TOP_ECO_BUDGET minutes, each later round after TOP_ECO_ROUND_BUDGET; a round
+# The first round of the ECO's held route runs at most TOP_ECO_STEPS repair
+# passes, each later round at most TOP_ECO_ROUND_STEPS; a round
 # that leaves markers is followed by one that routes their nets again, up to
 # TOP_ECO_ROUNDS rounds in all.
-export TOP_ECO_BUDGET = 150
-export TOP_ECO_ROUND_BUDGET = 150
+export TOP_ECO_STEPS = 25
+export TOP_ECO_ROUND_STEPS = 25
 export TOP_ECO_ROUNDS = 3
 
 # placement

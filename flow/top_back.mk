@@ -61,15 +61,15 @@ $(TOP_DIR)/groute.hash: FORCE | $(TOP_TILE_VIEWS)
 	  scripts/top_back_report.tcl scripts/top_back_balance.tcl $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 $(TOP_DIR)/route.hash: FORCE | $(TOP_TILE_VIEWS)
-	@scripts/stamp $@ "$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_BUDGET)" $(TOP_BACK_SETUP) flow/top_detail.tcl scripts/top_back_droute.tcl \
+	@scripts/stamp $@ "$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ROUTE_STEPS)" $(TOP_BACK_SETUP) flow/top_detail.tcl scripts/top_back_droute.tcl \
 	  scripts/top_back_report.tcl
 
 $(TOP_DIR)/eco.hash: FORCE | $(TOP_TILE_VIEWS)
-	@scripts/stamp $@ "$(DONT_USE_CELLS) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ECO_BUDGET)" $(TOP_BACK_SETUP) flow/top_extract.tcl flow/top_eco.tcl scripts/top_back_ports.tcl scripts/eco_route.tcl scripts/eco_markers.tcl scripts/top_back_droute.tcl scripts/top_back_report.tcl \
+	@scripts/stamp $@ "$(DONT_USE_CELLS) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ECO_STEPS)" $(TOP_BACK_SETUP) flow/top_extract.tcl flow/top_eco.tcl scripts/top_back_ports.tcl scripts/eco_route.tcl scripts/eco_markers.tcl scripts/top_back_droute.tcl scripts/top_back_report.tcl \
 	  $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 $(TOP_DIR)/eco_rounds.hash: FORCE
-	@scripts/stamp $@ "$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ECO_ROUND_BUDGET) $(TOP_ECO_ROUNDS)" $(TOP_BACK_SETUP) flow/top_eco_rounds.tcl scripts/eco_route.tcl scripts/eco_markers.tcl scripts/top_back_droute.tcl
+	@scripts/stamp $@ "$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ECO_ROUND_STEPS) $(TOP_ECO_ROUNDS)" $(TOP_BACK_SETUP) flow/top_eco_rounds.tcl scripts/eco_route.tcl scripts/eco_markers.tcl scripts/top_back_droute.tcl
 
 # Vt swap: setup margin in ps on the ECO database's own extracted parasitics
 export TOP_VT_MARGIN = 15

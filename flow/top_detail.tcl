@@ -7,13 +7,13 @@ file mkdir $out_dir/reports
 
 # detailed route
 # In single steps (scripts/top_back_droute.tcl): the router's two first passes,
-# then repair passes at the markers until none is left or the time budget
-# ends. The database is written in every case; the ECO stage routes on from it
+# then repair passes at the markers until none is left or TOP_ROUTE_STEPS
+# have run. The database is written in every case; the ECO stage routes on from it
 # and fails if a marker is left.
 source scripts/top_back_droute.tcl
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 file delete -force $out_dir/reports/8_route_drc.rpt
-set left [route_in_steps full $out_dir/reports/8_route_drc.rpt $::env(TOP_ROUTE_BUDGET)]
+set left [route_in_steps full $out_dir/reports/8_route_drc.rpt $::env(TOP_ROUTE_STEPS)]
 write_db $out_dir/8_route.odb
 check_antennas -report_file $out_dir/reports/8_route_antenna.rpt
 

@@ -149,7 +149,7 @@ if {$markers > 0} {
 set report $out_dir/reports/8_eco_drc_1.rpt
 file delete -force $out_dir/reports/8_eco_drc.rpt $report
 if {[llength $changed] > 0} {
-  if {![catch {route_changed_nets $changed $report $::env(TOP_ECO_BUDGET)} message]} {
+  if {![catch {route_changed_nets $changed $report $::env(TOP_ECO_STEPS)} message]} {
     puts "eco: round 1 routed [llength $changed] nets without a marker"
   } elseif {[regexp {^eco_route: \d+ markers left} $message]} {
     puts "eco: round 1 left markers: $message"

@@ -2,7 +2,7 @@
 # Reads 8_eco_round1.odb and the first round's marker report, both written by
 # flow/top_eco.tcl. While markers are left, the next round routes their nets
 # again with every other wire held (route_changed_nets), up to TOP_ECO_ROUNDS
-# rounds in all, each with TOP_ECO_ROUND_BUDGET minutes of repair steps. After the
+# rounds in all, each with up to TOP_ECO_ROUND_STEPS repair steps. After the
 # last failing round a database with the markers is written for a later look,
 # and the stage fails.
 #
@@ -47,7 +47,7 @@ if {$markers == 0} {
   set changed [marker_nets $block $first 1]
   for {set round 2} {1} {incr round} {
     set report $out_dir/reports/8_eco_drc_$round.rpt
-    if {![catch {route_changed_nets $changed $report $::env(TOP_ECO_ROUND_BUDGET)} message]} {
+    if {![catch {route_changed_nets $changed $report $::env(TOP_ECO_ROUND_STEPS)} message]} {
       if {[file exists $report]} {
         file copy -force $report $out_dir/reports/8_eco_drc.rpt
       }

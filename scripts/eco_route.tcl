@@ -311,11 +311,11 @@ proc eco_route::pieces {net} {
 
 source [file join [file dirname [info script]] top_back_droute.tcl]
 
-# NETS are routed again, whatever wire they have is destroyed first, and no
-# repair step starts after BUDGET_MINUTES. The proc fails on an unknown or
+# NETS are routed again, whatever wire they have is destroyed first, and at
+# most REPAIR_STEPS repair steps of route_in_steps follow. The proc fails on an unknown or
 # special net, a net without guides, a router error, a net left without a
 # wire or in pieces, and a marker on the changed nets.
-proc route_changed_nets {names report {budget_minutes 30}} {
+proc route_changed_nets {names report {repair_steps 25}} {
   set block [ord::get_db_block]
   set start [clock milliseconds]
 
@@ -369,7 +369,7 @@ proc route_changed_nets {names report {budget_minutes 30}} {
   # and each pass costs minutes even with nothing to route there. The steps of
   # route_in_steps route the open nets once and then work only at markers.
   file delete -force $report
-  set failed [catch {route_in_steps open $report $budget_minutes} markers]
+  set failed [catch {route_in_steps open $report $repair_steps} markers]
   set route_ms [expr {[clock milliseconds] - $start - $hold_ms}]
 
   foreach {net kept} $held {

@@ -13,16 +13,21 @@
 # schedule with its default costs (shape cost 8, marker cost 32), less rows 17
 # and 25, which rip up every net again.
 #
-# usage: route_in_steps FIRST REPORT BUDGET_MINUTES
+# usage: route_in_steps FIRST REPORT REPAIR_STEPS
 #   FIRST  "full": rows 0 and 1 of the schedule (every net ripped up), for a
 #          database that has only its global route;
 #          "open": one step that routes the nets without a route and finds the
 #          markers, for a routed database after an ECO.
 #   REPORT the router's marker report, written at the end.
-#   BUDGET_MINUTES no new repair step starts after this time.
+#   REPAIR_STEPS at most this many repair rows run, in the order above; a
+#          count and not a time, so that a faster or slower machine runs the
+#          same steps and writes the same database.
 # Returns the number of markers left.
 
-proc route_in_steps {first report budget_minutes} {
+proc route_in_steps {first report repair_steps} {
+  if {![string is integer -strict $repair_steps] || $repair_steps < 0} {
+    error "route_in_steps: repair step count '$repair_steps' is not a whole number"
+  }
   set start [clock seconds]
   detailed_route -single_step_dr -output_drc $report -verbose 1
   if {$first eq "full"} {
@@ -65,6 +70,7 @@ proc route_in_steps {first report budget_minutes} {
     {7 -3 8 64  64 80 0.95 0 false}
   }
   set step 0
+  set repaired 0
   foreach row $opening {
     drt::step_dr {*}$row
     set markers [detailed_route_num_drvs]
@@ -76,11 +82,12 @@ proc route_in_steps {first report budget_minutes} {
     if {$markers == 0} {
       break
     }
-    if {[clock seconds] - $start > 60 * $budget_minutes} {
-      puts "droute: time budget of $budget_minutes min spent, $markers markers left"
+    if {$repaired >= $repair_steps} {
+      puts "droute: $repair_steps repair steps run, $markers markers left"
       break
     }
     drt::step_dr {*}$row
+    incr repaired
     set markers [detailed_route_num_drvs]
     puts [format "droute: step %d (%s), %d markers, %.1f min" $step [join $row " "] $markers \
       [expr {([clock seconds] - $start) / 60.0}]]
