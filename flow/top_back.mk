@@ -86,7 +86,7 @@ $(TOP_DIR)/final.hash: FORCE | $(TOP_TILE_LEF) $(TOP_TILE_GDS)
 	  scripts/top_back_scan_check.tcl $(TOP_TILE_LEF) $(TOP_TILE_GDS)
 
 $(TOP_DIR)/views.hash: FORCE | $(TOP_TILE_VIEWS)
-	@scripts/stamp $@ "" $(TOP_BACK_SETUP) flow/top_views.tcl flow/top_model.tcl scripts/top_back_report.tcl $(TOP_SDC) $(TOP_TILE_VIEWS)
+	@scripts/stamp $@ "" $(TOP_BACK_SETUP) flow/top_views.tcl flow/top_model.tcl scripts/top_model_outputs.tcl scripts/top_back_report.tcl $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 # usage: $(call check_top_chains,DATABASE,LOG)
 define check_top_chains

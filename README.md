@@ -118,18 +118,22 @@ Open:
   top to its views 141.2, the top's sign-off 66 minutes at 4 threads beside the tile's, hand-off and own checks
   about 35), under six, but as a sum of pieces, not one run; the earlier machine took 180 minutes for the top's
   detailed route alone (`runs/rebuild.rst`)
-- the top's hand-off set: its Liberty check fails at every corner on the clock-to-output arc of `ahb_hrdata[9]`
-  (model 5.2 to 7.5 ps below sta; cause not examined), so no manifest is written and the set is not handed over;
-  the tile's set passes every check (`runs/handoff.rst`)
+- the top's hand-off set: on rebuild-2 its Liberty check failed at every corner on the clock-to-output arc of
+  `ahb_hrdata[9]` (model 5.2 to 7.5 ps below sta at 19.8 fF). The cause is found and the view is mended: the model
+  writer moves each output's arrival along the load axis by the driver cell's lumped delay table, which leaves out
+  the resistance of the port's own wire in front of the load (the host-edge outputs run about 130 um from the
+  spine's rows to the north edge). The top's model stage now times every clock-to-output table point on the
+  extracted net with that load on the port (`scripts/top_model_outputs.tcl`); on rebuild-2's database the check then
+  passed at the slow and fast corners within 0.4 ps (probe). No hand-off of this commit's build has run yet
 - the top builds differently on different machines: on this machine its placement and tree gave the recorded
   figures, but its global route gave 576,990 um of signal wire against 572,297 um on the earlier machine
   (top-route-10), and the cause was not found; on this machine the libraries' processor-specific code and the
   thread count do not change it (probes). The differing build reached SIGNOFF PASS through the scripted stages with
   no hand step. `runs/rebuild-2-fingerprints.txt` holds each stage product's MD5 for the next comparison
-- the route and ECO stages stop their repair steps on wall-clock budgets (`TOP_ROUTE_BUDGET`, `TOP_ECO_BUDGET`,
-  `TOP_ECO_ROUND_BUDGET`), so a faster machine runs more steps: rebuild-2's route stage ran eight steps to no
-  marker where top-route-10 stopped after three with 413. Budgets in steps would remove that; not changed, since it
-  reruns the top's route
+- the route and ECO stages stopped their repair steps on wall-clock budgets, so a faster machine ran more steps
+  (rebuild-2's route stage ran eight steps to no marker where top-route-10 stopped after three with 413). They now
+  stop after a count of steps (`TOP_ROUTE_STEPS`, `TOP_ECO_STEPS`, `TOP_ECO_ROUND_STEPS`, 25 each: the whole repair
+  schedule), so the steps no longer depend on the machine's speed; no clean build of this commit has run yet
 - the tile views' setup checks at the tiles' inputs are scalars at zero input slew: on the finished top they read
   setup up to 37.3 ps optimistic (slow) and 28.3 ps (fast) against flat timing, and hold up to 1.5 ps optimistic out
   of the tiles (own-tile-edge, rebuild-2); the integration notes give the margins; the flat timing check
