@@ -9,9 +9,11 @@ north edge. The block takes its supply only from bumps placed on its own M9 pads
 to place, supply, clock, reset and test the block. The behaviour at the ports is given in the Chocorua-CGRA interface
 document and the design in the Chocorua-CGRA specification.
 
-The routed figures of the top come from the signed-off build of the flow of commit 6db37ae (runs top-place-10 to
-top-vt-2, sign-off run top-signoff-6 and the project's own checks own-checks-5). The tile's come from tile-final-4,
-which rebuild-1 repeated with the same figures (tile-final-5).
+The hand-off set, the clock latencies, the hand-off section and the drop per instance come from release 1.0, run
+rebuild-3 (``make signoff`` of commit bef200b: sign-off runs tile-final-10 and top-signoff-8, own checks
+own-checks-7, hand-off handoff-4). Sections that name an earlier run (top-signoff-6, own-checks-5, tile-final-4)
+give that run's figures, which were not measured again where the section says so; the tile's figures are the same
+in every run since tile-final-6, as the tile repeated byte for byte.
 
 Outline and pins
 ----------------
@@ -261,8 +263,8 @@ workload's power, of which the tile takes 0.4% and the top 2.0% at the workload'
      - 3.0%
      - own-checks-5
 
-The check of own-checks-5 kept only its worst sum. The sums of the other instances were not kept, and each is at
-most 1.28%. The specification's Power grid and IR drop section gives the table per instance. Dynamic drop and
+On rebuild-3 (own-checks-7, after top-signoff-8 with 0.91% (VDD) and 0.78% (VSS) at the top alone) the check gave
+the same per-instance sums as rebuild-2, worst 1.28% at ``u_tile1`` on VSS. The specification's Power grid and IR drop section gives the table per instance. Dynamic drop and
 current density were not measured.
 
 Clocks
@@ -277,8 +279,8 @@ Clock latency
 The port budgets count from the mean arrival of the port's clock at the block's own registers (``at_mean_arrival``
 in the constraints), not from the clock pin. The tiles' registers are not part of that mean. The chip's tree must
 therefore clock the DFE and the demapper with this latency, counted from the block's ``clk`` pin, for the budgets to
-hold. The figures come from the finished top of run rebuild-2 (``build/cgra_top/reports/9_final.rpt``, after the Vt
-stage, the routed tile's views and the top's extracted parasitics).
+hold. The figures come from the finished top of run rebuild-3 (commit bef200b, ``build/cgra_top/reports/9_final.rpt``,
+after the Vt stage, with the routed tile's views and the top's extracted parasitics).
 
 .. list-table:: ``clk`` latency at the top's registers
    :header-rows: 1
@@ -289,20 +291,21 @@ stage, the routed tile's views and the top's extracted parasitics).
      - Egress port registers about the mean
      - Tile ``clk`` pins
    * - slow
-     - 514.4 ps
-     - -4.0 to +0.2 ps
-     - -11.1 to -7.0 ps
-     - 244.6 to 249.4 ps
+     - 515.6 ps
+     - -0.1 to +4.1 ps
+     - -14.9 to -10.7 ps
+     - 242.1 to 253.6 ps
    * - fast
-     - 312.6 ps
-     - -2.5 to +0.4 ps
-     - -10.4 to -7.0 ps
-     - 162.2 to 165.9 ps
+     - 313.9 ps
+     - +0.7 to +3.6 ps
+     - -13.7 to -10.1 ps
+     - 160.3 to 170.2 ps
 
 The typical corner is not in the flow's report. Sign-off holds each port register within 5% of the period of the
-mean arrival (50.9 ps for ``clk``). ``hclk`` reaches the AHB slave's registers at a mean of 187.6 ps (183.2 to 192.7
-ps) at the slow corner and 131.2 ps (126.8 to 137.0 ps) at the fast corner, in the same run. The earlier build's
-figures (top-vt-2: 502.6 ps slow, 301.1 ps fast) no longer hold.
+mean arrival (50.9 ps for ``clk``). ``hclk`` reaches the AHB slave's registers at a mean of 186.7 ps (182.9 to 191.2
+ps) at the slow corner and 130.3 ps (126.7 to 135.5 ps) at the fast corner, in the same run. The top's tree is not
+the same from build to build (its mirroring step, ``runs/rebuild.rst``): rebuild-2 gave 514.4 ps and 312.6 ps, and
+the earlier build (top-vt-2) 502.6 ps and 301.1 ps. Only the figures of the set that is handed over hold for it.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -460,8 +463,8 @@ OpenSTA with no warning), and writes ``manifest.sha256`` with the checksum of ev
 passed (the run record of the hand-off). The top's set is what the chip team places. The tile's set serves flat
 timing of the block and the tile-edge figure below.
 
-The top's views were made by ``make top-views handoff`` on the finish of top-vt-2 (flow of commit 6db37ae) and
-judged by top-signoff-6.
+The top's views are made by ``make top-views handoff`` on the finished top; those handed over come from run
+rebuild-3 (below).
 
 .. list-table:: Top views
    :header-rows: 1
@@ -517,18 +520,21 @@ described below. The present tile views are written by the fixed script on the t
      - constraints
      - function and shift
 
-The top's set of record was made on the earlier build machine and is not in the present ``build/``. Run rebuild-2
-built the top again on the present flow, and ``make handoff-top`` copied and checked its set: the LEF (286 pins,
-468.720 x 299.430 um) and both SDC files in both modes pass, but the Liberty check fails at every corner on one arc:
-the clock-to-output arc of ``ahb_hrdata[9]`` at its 19.8 fF load reads 5.2 to 5.9 ps (slow), 7.3 to 7.5 ps (fast)
-and 6.4 to 6.9 ps (typical) below sta on the netlist and SPEF, against the check's 2 ps or 1%. The model is
-therefore optimistic on that output by up to 7.5 ps; ``scan_out[0]`` reads 3.0 to 3.7 ps below, inside 1% of its
-delay. The cause (the model lumps the port's net, whose wire resistance sta sees) was not confirmed, and no manifest
-is written while a check fails, so the top's set is not handed over. Until it is, chip integration times the
-AHB-Lite read data outputs with 8 ps of margin on the model's clock-to-output arcs, or times the top's netlist
-with its SPEF. Both SDC files source the sign-off installation's ``sdc.tcl`` for its procedures, so they
-cannot be read without it. For shift timing no model exists, and the netlist, parasitics and shift constraints must
-be used.
+The set handed over is that of run rebuild-3 (commit bef200b): ``make handoff`` within its ``make signoff`` copied
+and checked both levels' sets, and every check passed and printed the manifests (handoff-4): the top's LEF (286 pins,
+468.720 x 299.430 um), its three Liberty models (setup and hold arcs within 0.01 ps of sta on the netlist and SPEF,
+clock-to-output arcs within 0.4 ps) and both SDC files in both modes. The top's models are judged by sign-off runs
+top-signoff-8 and the tile's by tile-final-10.
+
+The top's clock-to-output tables are not the model writer's own. OpenSTA's ``write_timing_model`` moves an output's
+arrival along the load axis by the driver cell's lumped table, which leaves out the resistance of the port's wire in
+front of the load; the host-edge outputs run about 130 um from the spine's rows to the north edge, and the writer's
+tables were up to 7.5 ps optimistic at 20 fF and 70 ps at 92 fF (``ahb_hrdata[9]``). The model stage times every
+table point at or above the output net's own capacitance (the pin's ``capacitance`` in the model) on the extracted
+net with that load on the port (``scripts/top_model_outputs.tcl``); points below it, which no load can reach, are
+extrapolated. The load axis is the output net's whole capacitance, the block's part included, as the writer defines
+it. Both SDC files source the sign-off installation's ``sdc.tcl`` for its procedures, so they cannot be read without
+it. For shift timing no model exists, and the netlist, parasitics and shift constraints must be used.
 
 Tile edges in the timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -625,6 +631,10 @@ both directions) it gave:
    * - top register to tile input, setup
      - +37.3, +21.8 ps
      - +28.3, +11.1 ps
+
+On the top of rebuild-3 (own-checks-7) the same check gave into the tiles setup up to +37.1 ps (slow) and +28.3 ps
+(fast) optimistic, out of them setup up to +7.8 and +4.1 ps and hold up to +1.2 and +1.5 ps, all inside the margins
+below.
 
 So timing with the tiles' views keeps 38 ps of setup margin at the slow corner and 29 ps at the fast corner on paths
 into the tiles, 8 ps on setup out of them, and 2 ps of hold margin on paths out of the tiles, where the views are

@@ -1380,11 +1380,12 @@ Static drop per tile instance
 
 ``scripts/own_ir.py`` (``make own-ir``) adds the worst drop at each tile instance's pins in the top's sign-off run
 to the worst drop in the tile's own sign-off run, scales the sum by 1.25 and holds it to 3% of 0.7 V for each rail.
-All instances carry the figure of the tile's one run. On run rebuild-2 (the top's sign-off run top-signoff-7
-and the tile's run tile-final-9, both SIGNOFF PASS) the check passed with a worst sum of 1.28%, at ``u_tile1`` on
-VSS; each part below is the check's millivolts times 1.25, rounded.
+All instances carry the figure of the tile's one run. On run rebuild-3 (the top's sign-off run top-signoff-8
+and the tile's run tile-final-10, both SIGNOFF PASS) the check passed with a worst sum of 1.28%, at ``u_tile1`` on
+VSS, with every figure equal to rebuild-2's (top-signoff-7, tile-final-9); each part below is the check's
+millivolts times 1.25, rounded.
 
-.. list-table:: Static drop per tile instance at 1.25 times the workload's power, % of 0.7 V (run rebuild-2)
+.. list-table:: Static drop per tile instance at 1.25 times the workload's power, % of 0.7 V (runs rebuild-2 and rebuild-3)
    :header-rows: 1
 
    * - Instance

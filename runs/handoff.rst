@@ -145,3 +145,62 @@ The top's model is 5.2 to 7.5 ps optimistic on that clock-to-output arc against 
 output arc (``scan_out[0]``, 830 ps) reads 3.0 to 3.7 ps low, inside 1%. Setup and hold arcs agree to 0.01 ps. Why
 the model's output arc is short was not examined (the model lumps the port's net, whose resistance sta sees, is one
 possible cause). The check is kept as it is; the top's set has no manifest and is not handed over.
+
+The top's clock-to-output arcs: cause and mended view (probe on rebuild-2)
+--------------------------------------------------------------------------
+
+The short arc of handoff-3 was traced on rebuild-2's finished top (``9_final.odb``, the views' SDC and slow SPEF, the
+slow libraries). ``ahb_hrdata[9]`` is driven by ``u_ahb/_387_`` (INVx2), which stands in the spine's rows at y =
+165.1 um, while its pin is on the north edge at y = 298.8 um: the port's net has 14.8 fF of its own, a wire delay of
+35 ps, and a slew of 170 ps at the port. OpenSTA's ``write_timing_model`` gives an output's table as the arrival at
+the net's own capacitance (the pin's capacitance in the model, 14.83 fF here) moved along the load axis by the
+driver cell's lumped delay table. A load on the port sits behind the wire's resistance, which that table does not
+have, so the model falls short by that resistance times the added load: with the SDC's 5 fF, 5.2 ps (slow). Probes
+in OpenSTA showed the same at every load: 311.29 ps with no load, 329.26 ps at 5 fF and 340.41 ps at 8.21 fF,
+against the model's 311.3, 324.1 and 332.3 ps. Two further findings of the probes, written into the script:
+
+* the writer times the outputs unloaded only if no timing has run before it in the session; with an earlier
+  ``report_checks`` the same writer gave tables 18 ps higher, because
+* once the timer has reduced a net's parasitics, ``set_load`` on its port changes no arrival until the SPEF is
+  read again (``sta::delays_invalid`` does not refresh them either).
+
+``scripts/top_model_outputs.tcl`` (commit bef200b), sourced by the model stage after the writer, times each output
+that has a clock-to-output group again: for each table point L at or above the pin's capacitance C it puts L - C on
+the port, reads the SPEF again, and takes the latest arrival of the group's clock and edge at the port (derates set
+aside, as the writer sets them aside) and the port's slew. Points below C, which no load on the port can reach, lie
+on the line through the first two timed points (slews no lower than 1 ps). The script stops on a model it cannot
+read, a table it does not know and an output without a timed arrival; it stopped on three faults of its own while
+it was written (a load unit spelled ``fF``, arrivals read before the timer was brought up to date, and a nested
+``dict lappend``), each seen as an error, never as a written table. On rebuild-2's database, with
+the models of all three corners written by the mended stage and the hand-off Liberty check run against them (probe,
+not the hand-off target)::
+
+   handoff-liberty: cgra_top slow: ok   output_smallest output ahb_hrdata[9]    rise-edge rise at 19.828 fF: liberty    329.03 ps, sta    329.26 ps, difference   -0.23 ps
+   handoff-liberty: cgra_top slow: ok   output_largest  output scan_out[0]      rise-edge rise at 20.719 fF: liberty    836.21 ps, sta    836.42 ps, difference   -0.21 ps
+   handoff-liberty: cgra_top slow: PASS, 10 values of 5 arcs
+   handoff-liberty: cgra_top fast: PASS, 10 values of 5 arcs
+   handoff-liberty: cgra_top typical: PASS, 10 values of 5 arcs
+
+At 92.16 fF the mended table of ``ahb_hrdata[9]`` reads 577.2 ps against the writer's 507.3: the writer's model was
+optimistic by 70 ps at large loads on that port. The setup and hold arcs are the writer's and agree with sta as
+before.
+
+handoff-4: both levels of rebuild-3
+-----------------------------------
+
+``make handoff`` within ``make signoff`` of run rebuild-3 (commit bef200b), 4 threads, on the products of that run,
+the top's models written by the mended model stage. Both sets passed every check and printed their manifests::
+
+   handoff-lef: cgra_top: PASS, 286 pins alike in name, direction, use, layer and shape, SIZE 468.720 x 299.430 um equal to the die
+   handoff-liberty: cgra_top slow: ok   output_smallest output ahb_hrdata[9]    rise-edge fall at 19.836 fF: liberty    317.43 ps, sta    317.81 ps, difference   -0.38 ps
+   handoff-liberty: cgra_top slow: PASS, 10 values of 5 arcs
+   handoff-liberty: cgra_top fast: PASS, 10 values of 5 arcs
+   handoff-liberty: cgra_top typical: PASS, 10 values of 5 arcs
+   handoff: cgra_top checks: 8 passed, 0 failed
+   handoff: cgra_top manifest, build/handoff/cgra_top/manifest.sha256
+   handoff: cgra_tile checks: 8 passed, 0 failed
+   handoff: cgra_tile manifest, build/handoff/cgra_tile/manifest.sha256
+
+The top's output arcs read 0.01 to 0.38 ps below sta, its setup and hold arcs agree to 0.01 ps; the tile's arcs as
+handoff-2. The weaknesses listed above for the sets (SDC files that source the sign-off installation's
+``sdc.tcl``, the tile netlist's fill and taps, no model for shift mode) stand.

@@ -442,3 +442,32 @@ the sign-off parasitics of both levels; ``own-ir`` failed there because the top'
    * - ``own-ir``
      - PASS, worst 1.28% (``u_tile1``, VSS) of 3% at 1.25 times the workload's power; every instance in the
        specification's Power grid section
+
+own-checks-7: rebuild-3
+-----------------------
+
+``make -k -j 3 own-checks`` within ``make signoff`` of run rebuild-3 (commit bef200b), after both levels' sign-off
+runs, on the products of that run and both levels' sign-off parasitics. Every check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``own-xcheck``
+     - PASS on the RTL, the synthesized and the final netlist
+   * - ``own-scan``
+     - PASS: tile 4 chains, 1,827 shifts; top 36 chains, 10,497 shifts
+   * - ``own-slvt``
+     - PASS: tile 0.24% (66 of 27,340), top's own cells 0.44% (171 of 38,827), array 0.27% (limit 28%)
+   * - ``own-clock``
+     - PASS (tile 47.8% routed)
+   * - ``own-flat-timing``
+     - PASS: func setup +6.2 ps (slow) and +193.0 ps (fast), hold +5.9 ps (slow) and +3.5 ps (fast); shift setup
+       +596.7 and +743.7 ps, hold +5.9 and +3.5 ps
+   * - ``own-tile-edge``
+     - PASS (figures only): views against flat timing into the tiles setup up to +37.1 ps (slow) and +28.3 ps (fast)
+       optimistic, hold pessimistic (worst -2.1 and -2.3 ps); out of the tiles setup up to +7.8 ps and +4.1 ps, hold
+       up to +1.2 ps and +1.5 ps optimistic
+   * - ``own-ir``
+     - PASS, worst 1.28% (``u_tile1``, VSS) of 3% at 1.25 times the workload's power; every instance as own-checks-6

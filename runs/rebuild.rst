@@ -369,3 +369,141 @@ the top passed too (``SIGNOFF PASS cgra_top: 29 passed; not applicable: lock, fr
 37.9 minutes at -j 8 beside the tile's).
 
 What rebuild-2 does not show: one uninterrupted ``make signoff`` of one commit within six hours.
+rebuild-3: make signoff of one commit from an empty build folder
+----------------------------------------------------------------
+
+``make signoff`` ran on a clean clone of commit bef200b in an empty ``build/``, on the machine of rebuild-2, with the
+pinned thread counts (8 for the tile's stages, 12 for the top's, 4 for the tile's sign-off run beside the top's
+flow, 8 for the top's sign-off run). Commit bef200b changes two things in the flow against rebuild-2's: the route
+and ECO stages stop their repair steps after a count of steps (25, the whole repair schedule) instead of after
+minutes of wall clock, and the top's timing models have their clock-to-output tables timed on the extracted port
+nets (hand-off, below). Neither reaches a database before the route stage.
+
+The run was first started at 06:45:46 UTC with ``SIGNOFF_FLAGS="--release --record"``. The tool refuses that pair
+(``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``), so the tile's
+sign-off run, beside the top's flow, ended at once. The make was stopped at 07:44 during the top's route stage
+(eight minutes into it) and started again with ``SIGNOFF_FLAGS=--record``; it went on from the last finished stage
+(the top's global route). The release bars were applied afterwards, each level in a run and folder of its own. So
+rebuild-3 is one commit and one build folder with every flow stage run once, but its ``make signoff`` was started
+twice: the first start's flags were wrong.
+
+The top does not repeat: the cause is the tool's mirroring step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+rebuild-3 repeated rebuild-2 on the same machine byte for byte (``scripts/fingerprint.sh``) through the tile's
+finish and the tile's views, and through the top's synthesis, floorplan, grid, placement and scan stages. The top's
+clock tree database (``7_cts.odb``) differs. The two stage logs are equal line for line, every figure of the tree,
+the repairs, the 1,480 hold buffers and the legalization included (HPWL before mirroring 490,660.7 um in both),
+except two lines of the last step, ``optimize_mirroring``::
+
+   rebuild-2:  [INFO DPL-0020] Mirrored 17630 instances    [INFO DPL-0022] HPWL after 483932.5 u
+   rebuild-3:  [INFO DPL-0020] Mirrored 17629 instances    [INFO DPL-0022] HPWL after 483932.2 u
+
+The DEF files of the two databases (``write_def``, less the date line) differ in one line, the orientation of one
+hold buffer::
+
+   <     - hold7005 BUFx2_ASAP7_75t_L + SOURCE TIMING + PLACED ( 378 152010 ) S ;
+   >     - hold7005 BUFx2_ASAP7_75t_L + SOURCE TIMING + PLACED ( 378 152010 ) FS ;
+
+Probe ctsR: the clock tree stage was run twice more from rebuild-3's ``6_scan.odb`` with the stage's script and
+settings on 3 threads, one run after the other, each writing its database after every step. The two runs' databases
+are equal byte for byte after the tree, the leaf split, the balancing, ``repair_design``, the setup repair, the hold
+repair and ``detailed_placement``, and differ after ``optimize_mirroring``: the same count (17,629) but one flop
+(``u_egress/g_fifo[3].u_fifo/g_entry[1].word[23]``) N in one and FN in the other, and ``hold7005`` as in rebuild-2
+in the first. Three runs of the stage gave three different choices. ``optimize_mirroring`` run alone on a
+database read from a file, six times on 1 and 4 threads, gave the same result every time.
+
+The step's source in OpenROAD (``src/dpl/src/OptMirror.cpp`` and ``OptMirror.h``) shows why: it keeps the nets'
+boxes in a ``std::unordered_map`` keyed by ``dbNet*``, copies them into a list in the map's iteration order, which
+follows the pointers' values, sorts that list by half-perimeter with ``std::ranges::sort``, which is not stable,
+and then mirrors candidates greedily in that order. Among nets of equal half-perimeter the order therefore follows
+where the memory allocator put the nets, which differs from run to run once earlier multi-threaded steps of the
+same session have allocated memory; a freshly read database allocates the same way each time. This is the same
+step that rebuild-1 found choosing differently at placement (one flop), and it is the likely reason of the
+difference between rebuild-2 and the earlier machine's build, whose databases are gone.
+
+The choice cannot be fixed from the flow's side without leaving the step out or running it in a session of its own
+(a database read from a file, one thread), which changes every database after it; neither was tried here. The
+difference reaches every later stage: the top's global route gave 576,987 um of signal wire and 366,279 vias
+against rebuild-2's 576,990 um and 366,274 (clock nets 44,079 um in both), and the first detailed pass left 24,541
+markers against 24,155. As the milestone asks of a difference the tool makes, the scripted stages then brought this
+differing build to SIGNOFF PASS with no hand step (below).
+
+Figures against rebuild-2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile repeated rebuild-2 byte for byte through its finish and views (``runs/rebuild-3-fingerprints.txt``; its GDS
+differs only in the stream's date). Its sign-off run, beside the top's route stage, passed with the lock check
+applicable this time, since the clone stood beside the working checkout (tile-final-10)::
+
+   SIGNOFF PASS cgra_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +6.2 ps (slow), hold +10.2 ps (fast), 219,844 um of wire, 19.56 mW, 14,053 um2, as tile-final-9. It took
+22.3 minutes at 4 threads beside the top's route stage.
+
+The top, from its clock tree on a different database (above):
+
+.. list-table:: The top's stages, rebuild-2 against rebuild-3
+   :header-rows: 1
+
+   * - Figure
+     - rebuild-2
+     - rebuild-3
+   * - global route: clock nets, signals, vias
+     - 44,079 um, 576,990 um, 366,274
+     - 44,079 um, 576,987 um, 366,279
+   * - detailed route: markers after each step
+     - 24,155, 5,100, 459, 77, 27, 22, 22, 0 (95.7 min)
+     - 24,541, 5,387, 435, 112, 46, 5, 5, 0 (87.1 min)
+   * - extracted on the routed top: setup (slow), hold (fast), slew violations
+     - -3.8 ps, -4.1 ps, 82
+     - -9.9 ps, -2.9 ps, 114
+   * - ECO: slew buffers, resizes (Vt swaps), pin swaps, hold buffers; nets routed
+     - 4, 12 (11), 1, 12; 70 nets, two markers after 26 steps in 20.9 min
+     - 3, 12 (11), 2, 10; 67 nets, one marker after 26 steps in 15.9 min
+   * - later ECO rounds
+     - 4 nets, no marker, 3.5 min
+     - 2 nets, no marker, 3.3 min
+   * - Vt stage
+     - 41 cells to SLVT, setup +16.6 ps
+     - 36 cells to SLVT, setup +19.9 ps
+   * - finished top: setup slow, hold slow and fast, cells, SLVT
+     - +16.6, +6.3, +2.8 ps; 38,830; 0.5%
+     - +19.9, +5.9, +3.5 ps; 38,827; 0.4%
+   * - clock: mean latency slow and fast, register clock pin slew
+     - 514.4 and 312.6 ps, 45.9 ps
+     - 515.6 and 313.9 ps, 45.7 ps
+   * - DFE and egress registers about the mean (slow)
+     - -4.0 to +0.2 ps, -11.1 to -7.0 ps
+     - -0.1 to +4.1 ps, -14.9 to -10.7 ps
+   * - tile ``clk`` pins (slow), ``hclk`` mean (slow)
+     - 244.6 to 249.4 ps, 187.6 ps
+     - 242.1 to 253.6 ps, 186.7 ps
+
+The route stage ran the same eight steps as in rebuild-2 and stopped at no marker, so the step limit that replaced
+the wall-clock budget did not bind on this machine. The ECO's single marker (one net pair) was routed away by the
+second round on its two nets.
+
+Sign-off, release bars, hand-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Within ``make signoff`` (``SIGNOFF_FLAGS=--record``), the top's sign-off run (top-signoff-8, 8 threads, 39.1 minutes
+beside its release run) passed::
+
+   SIGNOFF PASS cgra_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +19.9 ps (SS), +150.3 ps (TT), +191.1 ps (FF); hold +5.9 ps (SS), +9.2 ps (TT), +3.5 ps (FF),
+both modes; shift setup +596.7 ps (SS); 164.98 mW; 535,886 um of wire and 494,341 vias, no router marker; static
+drop 0.91% (VDD) and 0.78% (VSS) at the top alone; DRC on 282 of 1,410 windows with no rule beyond a stock block's;
+LVS passed; 39,007 placed cells, 211,641 at all levels. ``--record`` wrote both levels' figures to
+``runs/signoff.csv``. The release bars, each level in a run and folder of its own (``signoff run ... --release
+--out build/signoff-release/LEVEL``) on the same products: the tile passed (``SIGNOFF PASS cgra_tile: 29 passed``,
+19.9 minutes at 4 threads beside the top's route stage), the top passed (``SIGNOFF PASS cgra_top: 30 passed; not
+applicable: frozen, antenna, rebuilt, faults``, 35.7 minutes at 8 threads beside its sign-off run).
+
+The hand-off (handoff-4, ``runs/handoff.rst``) passed every check at both levels and printed both manifests. Every own
+check passed (own-checks-7, ``runs/own-checks.rst``). ``make signoff`` ended at 10:42:32 UTC, 3 hours 57 minutes
+after the first start (stage table: ``runs/rebuild-3-stages.rst``, generated).
+
+What rebuild-3 does not show: a single start of ``make signoff`` from the empty folder to its end, and a top that
+builds the same way twice.

@@ -108,3 +108,11 @@ rebuild-2-eco,eco,16.6,0.0,2.8,,0,,"rebuild-2: ECO (4 slew buffers, 11 Vt swaps,
 top-signoff-7,signoff,16.6,,2.8,,0,140349,"rebuild-2: whole sign-off run of the top (signoff run --record, 8 threads, 34.9 min, alone) on the flow products of commit c18b5b6: SIGNOFF PASS, 28 checks; 164.98 mW, 535,922 um, IR 0.91% at the top; an earlier run beside the tile's failed levels and record while the tile's report was being rewritten"
 own-checks-6,own,6.2,,2.8,,,,"rebuild-2: every own check passed (own-ir after top-signoff-7): flat timing, tile edge (views into tiles up to 37.3 ps optimistic on setup), scan of 36 chains, per-instance drop worst 1.28%"
 handoff-3,handoff,,,,,,,"rebuild-2: tile set passes 8 of 8 checks with its manifest; top set: LEF and SDC pass, Liberty fails at each corner on ahb_hrdata[9] clock-to-output (5.2 to 7.5 ps optimistic), no manifest"
+tile-final-10,signoff,6.2,,10.2,,0,14053,"rebuild-3: make signoff of commit bef200b from an empty build folder; the tile repeated rebuild-2 byte for byte; SIGNOFF PASS, 28 checks with the lock applicable (--record, 4 threads, 22.3 min beside the top's route); release bars passed, 29 checks"
+rebuild-3-cts,cts,7.2,0.0,-4.5,,,,"rebuild-3: the top's tree stage repeated rebuild-2's log except optimize_mirroring (17,629 against 17,630 mirrored, one hold buffer's orientation); probe ctsR: two more runs equal through detailed placement, different after mirroring"
+rebuild-3-groute,route,,,,0,,,"rebuild-3: global route 44,079 um of clock nets, 576,987 um of signals, 366,279 vias (rebuild-2: 576,990 um, 366,274)"
+rebuild-3-route,route,-9.9,-18.6,-2.9,,0,,"rebuild-3: detailed route 24,541 markers after the first pass, 0 after eight steps (87.1 min, step limit 25 not reached); extracted setup -9.9 ps, hold -2.9 ps (fast), 114 slew violations"
+rebuild-3-eco,eco,19.9,0.0,3.5,,0,,"rebuild-3: ECO (3 slew buffers, 12 resizes of which 11 Vt, 2 pin swaps, 10 hold buffers; 67 nets routed among held wires, one marker after 26 steps in 15.9 min), second round on 2 nets with no marker (3.3 min), Vt stage 36 SLVT swaps; finished top 38,827 cells, 0.4% SLVT; figures after the Vt stage"
+top-signoff-8,signoff,19.9,,3.5,,0,140349,"rebuild-3: whole sign-off run of the top within make signoff (--record, 8 threads, 39.1 min beside its release run): SIGNOFF PASS, 29 checks with the lock applicable; 164.98 mW, 535,886 um, IR 0.91% at the top; release bars passed, 30 checks"
+own-checks-7,own,6.2,,3.5,,,,"rebuild-3: every own check passed within make signoff: flat timing, tile edge (views into tiles up to 37.1 ps optimistic on setup), scan of 36 chains, Vt mix 0.44% top, per-instance drop worst 1.28%"
+handoff-4,handoff,,,,,,,"rebuild-3: both sets pass 8 of 8 checks and print their manifests; the top's mended models within 0.4 ps on their clock-to-output arcs"

@@ -12,15 +12,18 @@ scripts, the tile once and placed eight times under the top.
 
 ![routed top](doc/figures/top_final.png)
 
-The finished top of run rebuild-2 (flow of commit c18b5b6). The tile's and the placed top's pictures are in
-`doc/figures`.
+The finished top of run rebuild-3 (commit bef200b). The tile's and the placed top's pictures are in `doc/figures`.
 
-**Status.** Both levels are signed off on this flow, built from an empty build folder: run rebuild-2 (`make signoff`
-on a clean clone, started at commit 3577db5 and resumed at c18b5b6 after a Makefile fault; the flow stages are the
-same files in both) gave SIGNOFF PASS for the tile (tile-final-9, 28 checks) and for the top (top-signoff-7, 28
-checks, run with `--record`), and every own check passed. The top's hand-off set fails its Liberty check on one
-output arc (5.2 to 7.5 ps), the run was not one uninterrupted `make signoff` of one commit, and this commit adds
-records and a hand-off check fix after it, so release 1.0 is not tagged (see Status).
+**Status.** Release 1.0 (tag `v1.0`), built and signed off by run rebuild-3: `make signoff` of commit bef200b on a
+clean clone in an empty build folder gave SIGNOFF PASS for the tile (tile-final-10, 28 checks) and for the top
+(top-signoff-8, 29 checks), with `--record`; the release bars passed on both levels (`signoff run --release`: tile
+29 checks, top 30 checks); every own check passed (own-checks-7); and both hand-off sets passed every check and printed
+their manifests (handoff-4). The run took 3 hours 57 minutes from the empty folder, under the six-hour target, but its
+`make signoff` was started twice: the first start passed `--release` with `--record`, which the tool refuses, and
+was stopped after 59 minutes and started again with `--record`, resuming from the last finished stage. The
+tagged commit differs from bef200b only in records, documents and the records' table script
+(`runs/`, `doc/`, this file, `scripts/stage_table.py`); no flow, constraint, RTL or sign-off file differs. The top's build does not repeat exactly from run to run: OpenROAD's mirroring step
+chooses differently between equal candidates (see Status).
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the review table is
 `doc/design_review.rst`, and what chip integration needs is in `doc/integration.rst`. Run records are in `runs/`, with
@@ -29,42 +32,60 @@ the table of runs in `runs/runs.csv`, and `runs/signoff.csv` holds the figures o
 ## Targets and results
 
 The RTL is that of commit d679b88, frozen (see the specification's Verification section). All figures come from run
-rebuild-2 (`runs/rebuild.rst`): the tile's from its whole sign-off run tile-final-9, the top's from its whole sign-off
-run top-signoff-7, both on the products of the flow of commit c18b5b6, and the own checks of that run
-(own-checks-6, own IR check after top-signoff-7). The targets are the specification's, at SS, 0.63 V, 100 C with 5%
+rebuild-3 (`runs/rebuild.rst`), `make signoff` of commit bef200b: the tile's from its whole sign-off run
+tile-final-10, the top's from its whole sign-off run top-signoff-8, and the own checks of that run (own-checks-7). The targets are the specification's, at SS, 0.63 V, 100 C with 5%
 OCV (hold at FF too).
 
 | Target | Specification | Tile | Top | Runs |
 |---|---|---|---|---|
-| core clock | 983.04 MHz (1017.25 ps), 30 ps setup uncertainty | +6.2 ps at the slow corner, extracted | +16.6 ps at SS, +146.0 ps at TT, +187.7 ps at FF, extracted | tile-final-9, top-signoff-7 |
-| hold | met at FF with 8 ps uncertainty | +10.2 ps, extracted | +2.8 ps at FF, +6.8 ps at TT, +6.3 ps at SS, extracted, both modes | tile-final-9, top-signoff-7 |
-| AHB-Lite clock | 400 MHz, asynchronous, 75 ps uncertainty | n/a | met, extracted (setup and hold; 122 crossings listed and passed) | top-signoff-7 |
-| scan shift | 100 MHz | timed in sign-off (shift mode), every chain shifted in simulation | 36 chains shifted in simulation in the final netlists (10,497 shifts); shift mode timed and met (+591.6 ps setup at SS) | tile-final-9, own-checks-6, top-signoff-7 |
+| core clock | 983.04 MHz (1017.25 ps), 30 ps setup uncertainty | +6.2 ps at the slow corner, extracted | +19.9 ps at SS, +150.3 ps at TT, +191.1 ps at FF, extracted | tile-final-10, top-signoff-8 |
+| hold | met at FF with 8 ps uncertainty | +10.2 ps, extracted | +3.5 ps at FF, +9.2 ps at TT, +5.9 ps at SS, extracted, both modes | tile-final-10, top-signoff-8 |
+| AHB-Lite clock | 400 MHz, asynchronous, 75 ps uncertainty | n/a | met, extracted (setup and hold; 122 crossings listed and passed) | top-signoff-8 |
+| scan shift | 100 MHz | timed in sign-off (shift mode), every chain shifted in simulation | 36 chains shifted in simulation in the final netlists (10,497 shifts); shift mode timed and met (+596.7 ps setup at SS) | tile-final-10, own-checks-7, top-signoff-8 |
 | throughput | 1000 samples per kcycle | 1000, every overflow and drop flag clear | (same bench) | bench `+test=workload` |
-| DFE, egress, AHB-Lite budgets | 660 ps, 460 ps, 1.1 ns from the mean clock arrival | n/a | met, extracted; DFE registers -4.0 to +0.2 ps and egress registers -11.1 to -7.0 ps about the mean arrival of 514.4 ps (slow; clocks check passed) | top-signoff-7 |
-| clock slew | 60 ps at TT | met | met at every register clock pin (clocks check passed); 45.9 ps at the slow corner in the flow's extracted timing | tile-final-9, top-signoff-7 |
-| Vt mix | SLVT at most 28% of cells | 0.24% | 0.45% of the top's own cells, 0.27% of the array | own-checks-6 |
-| tile outline | 1:1.2 at 48% | 108.432 x 129.600 um (1:1.195), 47.8% routed | n/a | tile-final-9 |
-| pins and layers | tile ports on the spine edge, signals through M6; top signals through M7, M8 and M9 power only | 403 pins on M5 at the spine edge, signals on M2 to M6 | DFE west, egress east, AHB-Lite and scan north, every port buffered; routed on M2 to M7, no router marker, wire 535,922 um | tile-final-9, top-signoff-7 |
-| top floorplan | two rows of four around a spine, channels at most 12 um | n/a | die 468.720 x 299.430 um, channels 11.664 um, spine 40.230 um | top-signoff-7 |
+| DFE, egress, AHB-Lite budgets | 660 ps, 460 ps, 1.1 ns from the mean clock arrival | n/a | met, extracted; DFE registers -0.1 to +4.1 ps and egress registers -14.9 to -10.7 ps about the mean arrival of 515.6 ps (slow; clocks check passed) | top-signoff-8 |
+| clock slew | 60 ps at TT | met | met at every register clock pin (clocks check passed, 34.5 ps); 45.7 ps at the slow corner in the flow's extracted timing | tile-final-10, top-signoff-8 |
+| Vt mix | SLVT at most 28% of cells | 0.24% | 0.44% of the top's own cells, 0.27% of the array | own-checks-7 |
+| tile outline | 1:1.2 at 48% | 108.432 x 129.600 um (1:1.195), 47.8% routed | n/a | tile-final-10 |
+| pins and layers | tile ports on the spine edge, signals through M6; top signals through M7, M8 and M9 power only | 403 pins on M5 at the spine edge, signals on M2 to M6 | DFE west, egress east, AHB-Lite and scan north, every port buffered; routed on M2 to M7, no router marker, wire 535,886 um | tile-final-10, top-signoff-8 |
+| top floorplan | two rows of four around a spine, channels at most 12 um | n/a | die 468.720 x 299.430 um, channels 11.664 um, spine 40.230 um | top-signoff-8 |
 | supply | bumps on a 50 um pitch, VDD and VSS alternating | grid of M1 and M2 rails, M5 and M6 straps | 60 bump pads in a checkerboard, each three 3 um M9 bars across a 16 um square, joined by the net's straps | top-grid-5 |
-| static IR | 3% per rail in every tile instance at 1.25 times peak; 0.4% in the tile at the workload | 0.326% (VDD), 0.311% (VSS) at 19.6 mW | worst 1.28% (u_tile1, VSS) at 1.25 times the workload, the top's drop at the instance pins plus the tile's own (table in the specification's Power grid section); 0.91% at the top alone in sign-off | own-checks-6, top-signoff-7 |
-| DRC and LVS | no class of error beyond a stock block's | clean | DRC passed (282 of 1,410 windows, no rule beyond a stock block's); LVS passed (metal traced to every pin) | tile-final-9, top-signoff-7 |
-| size | about 23,000 cells per tile, 16,500 at the top | 25,586 synthesized, 27,340 placed | 34,768 synthesized (size check passed), 38,830 in the finished top | first synthesis, tile-final-9, top-signoff-7 |
-| function | bench, coverage and mutants | 12 of 12 runs pass; coverage and mutants pass | 12 of 12 runs pass; lines 98.8%, branches 98.3%; mutants 93.3% (28 of 30) and 100% in control; gate-level simulation passed; rtl check passed | tile-final-9, top-signoff-7 |
+| static IR | 3% per rail in every tile instance at 1.25 times peak; 0.4% in the tile at the workload | 0.326% (VDD), 0.311% (VSS) at 19.6 mW | worst 1.28% (u_tile1, VSS) at 1.25 times the workload, the top's drop at the instance pins plus the tile's own (table in the specification's Power grid section); 0.91% at the top alone in sign-off | own-checks-7, top-signoff-8 |
+| DRC and LVS | no class of error beyond a stock block's | clean | DRC passed (282 of 1,410 windows, no rule beyond a stock block's); LVS passed (metal traced to every pin) | tile-final-10, top-signoff-8 |
+| size | about 23,000 cells per tile, 16,500 at the top | 25,586 synthesized, 27,340 placed | 34,768 synthesized (size check passed), 38,827 in the finished top | first synthesis, tile-final-10, top-signoff-8 |
+| function | bench, coverage and mutants | 12 of 12 runs pass; coverage and mutants pass | 12 of 12 runs pass; lines 98.8%, branches 98.3%; mutants 93.3% (28 of 30) and 100% in control; gate-level simulation passed; rtl check passed | tile-final-10, top-signoff-8 |
 
 ## Status
 
 Closed at this commit:
 
-- both levels built from an empty build folder on a new machine and signed off (rebuild-2): the tile repeated its
-  earlier figures to the micron of wire (SIGNOFF PASS, tile-final-9); the top's route stage ended with no marker,
-  its ECO routed its 70 changed nets among held wires (two markers, cleared by the second round in 3.5 minutes),
-  and its whole sign-off run passed (top-signoff-7: setup +16.6 ps at SS, hold +2.8 ps at FF, 164.98 mW, 535,922 um
-  of wire, DRC and LVS passed); `runs/signoff.csv` holds that run's figures
-- every own check passed on rebuild-2 (own-checks-6): x-propagation, scan shift of all 36 chains, Vt mix, clocks,
-  flat timing of both modes at both corners (setup +6.2 ps, hold +2.8 ps worst), the tile-boundary comparison on
-  the finished top, and the per-instance drop (worst 1.28%, table in the specification's Power grid section)
+- release 1.0: one commit (bef200b) built from an empty build folder by `make signoff` and signed off at both
+  levels (rebuild-3): tile-final-10 (SIGNOFF PASS, 28 checks, the lock check applicable and passing; setup +6.2 ps,
+  hold +10.2 ps, every figure as rebuild-2's) and top-signoff-8 (SIGNOFF PASS, 29 checks; setup +19.9 ps at SS,
+  hold +3.5 ps at FF, 164.98 mW, 535,886 um of wire, IR 0.91% at the top, DRC and LVS passed), both with
+  `--record` (`runs/signoff.csv`); the release bars in runs of their own (tile 29 checks, top 30 checks); every own
+  check (own-checks-7); and `signoff/pending` is empty
+- the six-hour target: rebuild-3 took 3 hours 57 minutes from the empty folder to the last own check, the 9 minutes of the
+  stopped first start included (stage table in `runs/rebuild-3-stages.rst`; the tile to its views 40.2 minutes, the
+  top from its floorplan to its models 137.5, 8.7 of them in the stopped route stage, the top's sign-off 39.1 at 8
+  threads beside its release run, hand-off and own checks 19.9)
+- the top's hand-off: its Liberty views were optimistic on clock-to-output arcs (`ahb_hrdata[9]` 5.2 to 7.5 ps at
+  19.8 fF, up to 70 ps at 92 fF) because OpenSTA's model writer moves an output's arrival by the driver cell's
+  lumped table and leaves out the resistance of the port's wire in front of the load (the host-edge outputs run
+  about 130 um from the spine's rows to the north edge). The model stage now times every clock-to-output table
+  point on the extracted net with that load on the port (`scripts/top_model_outputs.tcl`); both levels' sets pass
+  every check and print their manifests (handoff-4: top within 0.4 ps on its output arcs)
+- the route and ECO stages stop their repair steps after a count of steps (`TOP_ROUTE_STEPS`, `TOP_ECO_STEPS`,
+  `TOP_ECO_ROUND_STEPS`, 25 each, the whole repair schedule), not after minutes of wall clock, so that the machine's
+  speed no longer decides how many steps run; rebuild-3's route stage ran the same eight steps to no marker
+- the cause of the top's build-to-build difference is found, inside OpenROAD (`runs/rebuild.rst`, rebuild-3):
+  `optimize_mirroring` sorts the nets' boxes with an unstable sort from a hash map keyed by the nets' addresses, so
+  it settles ties in an order that follows the memory allocator. Two further runs of the clock tree stage from one
+  database were equal byte for byte through detailed placement and differed after that step in one flop's
+  orientation; rebuild-3 differs from rebuild-2 in one hold buffer's orientation from the tree on. This differing
+  build reached SIGNOFF PASS through the scripted stages with no hand step
+- rebuild-2 (`runs/rebuild.rst`): both levels built from an empty build folder on this machine and signed off
+  (tile-final-9, top-signoff-7), every own check passed (own-checks-6)
 - two faults that only a clean build shows, fixed: the top's finish stamp did not wait for the tile's abstract and
   GDS (and a clean build would have streamed the top without the tile's layout), and the top's typical model did
   not wait for the tile's typical view; the hand-off Liberty check no longer stops on the path of `rst_n`
@@ -107,36 +128,17 @@ Closed at this commit:
 
 Open:
 
-- one uninterrupted `make signoff` of one commit: rebuild-2 ran in pieces (it stopped at once at 83e6227 and after
-  176 minutes at 3577db5 on two Makefile faults that only a clean build shows, both fixed; at c18b5b6 the top's
-  sign-off was started by hand beside the make's own, which collided with it, so the top was judged again alone
-  with `--record`), and this commit changes records and the hand-off check after it. So no `make signoff` of this
-  commit has run, and release 1.0 is not tagged. The release bars (`signoff run --release`) passed on both
-  levels of rebuild-2 (tile 28 checks, top 29), but release 1.0 waits for the uninterrupted run and the top's
-  hand-off
-- the six-hour target: the stages of rebuild-2 add up to about 4.6 hours on this machine (tile 34.8 minutes, the
-  top to its views 141.2, the top's sign-off 66 minutes at 4 threads beside the tile's, hand-off and own checks
-  about 35), under six, but as a sum of pieces, not one run; the earlier machine took 180 minutes for the top's
-  detailed route alone (`runs/rebuild.rst`)
-- the top's hand-off set: on rebuild-2 its Liberty check failed at every corner on the clock-to-output arc of
-  `ahb_hrdata[9]` (model 5.2 to 7.5 ps below sta at 19.8 fF). The cause is found and the view is mended: the model
-  writer moves each output's arrival along the load axis by the driver cell's lumped delay table, which leaves out
-  the resistance of the port's own wire in front of the load (the host-edge outputs run about 130 um from the
-  spine's rows to the north edge). The top's model stage now times every clock-to-output table point on the
-  extracted net with that load on the port (`scripts/top_model_outputs.tcl`); on rebuild-2's database the check then
-  passed at the slow and fast corners within 0.4 ps (probe). No hand-off of this commit's build has run yet
-- the top builds differently on different machines: on this machine its placement and tree gave the recorded
-  figures, but its global route gave 576,990 um of signal wire against 572,297 um on the earlier machine
-  (top-route-10), and the cause was not found; on this machine the libraries' processor-specific code and the
-  thread count do not change it (probes). The differing build reached SIGNOFF PASS through the scripted stages with
-  no hand step. `runs/rebuild-2-fingerprints.txt` holds each stage product's MD5 for the next comparison
-- the route and ECO stages stopped their repair steps on wall-clock budgets, so a faster machine ran more steps
-  (rebuild-2's route stage ran eight steps to no marker where top-route-10 stopped after three with 413). They now
-  stop after a count of steps (`TOP_ROUTE_STEPS`, `TOP_ECO_STEPS`, `TOP_ECO_ROUND_STEPS`, 25 each: the whole repair
-  schedule), so the steps no longer depend on the machine's speed; no clean build of this commit has run yet
+- a build that repeats exactly: the mirroring step's choice between equal candidates cannot be fixed from the
+  flow's side except by leaving the step out or running it in a session of its own (a database read from a file,
+  one thread, where six runs gave one result); either changes every database after it and was not tried. The top
+  of rebuild-3 therefore differs from rebuild-2's (576,987 against 576,990 um of signal wire at global route, 24,541
+  against 24,155 markers after the first detailed pass), and the earlier machine's build differed in the same way
+  (most likely the same step; its databases are gone)
+- `make signoff` of rebuild-3 was started twice on the one commit (the first start's flags were refused by the
+  sign-off tool, see above); no single start has run from the empty folder to the end
 - the tile views' setup checks at the tiles' inputs are scalars at zero input slew: on the finished top they read
   setup up to 37.3 ps optimistic (slow) and 28.3 ps (fast) against flat timing, and hold up to 1.5 ps optimistic out
-  of the tiles (own-tile-edge, rebuild-2); the integration notes give the margins; the flat timing check
+  of the tiles (own-tile-edge, own-checks-7); the integration notes give the margins; the flat timing check
   (`scripts/own_flat_timing.tcl`) reads the tiles' SPEF with `-path`, which leaves every net across a tile's edge
   without its wire
 - the router's `check_drc` lists markers that the router itself and sign-off's DRC pass (480 in the tile's route
@@ -148,7 +150,7 @@ Open:
   source the sign-off installation's `sdc.tcl`, so the hand-off SDC cannot be read without it; the tile's hand-off
   netlist keeps its fill and tap cells, which have no timing view; the top's grid stage warns that it put no M6 to
   M7 via at 48 VSS crossings, all at x = 361.368 um where the column-3 tiles' straps begin (PDN-0110, on an
-  intersection 4 nm wide), not examined further, though sign-off's grid and IR checks passed (top-signoff-7);
+  intersection 4 nm wide), not examined further, though sign-off's grid and IR checks passed (top-signoff-8);
   the top's LEF has VDD and VSS pins only as small edge stubs, not at the M9 bump pads, so the chip team takes the
   bump sites from the bump list
 
@@ -174,7 +176,8 @@ contain. Nothing else is installed.
 
 `build/` holds every product and is not committed. A stage reruns when the content of its inputs changes, not their
 dates, and each stage appends its start and end to `build/stage_times.txt`. `NUM_THREADS` (8) and the top's
-`TOP_THREADS` (12) are pinned, so that runs repeat exactly: on one machine two builds of the top were equal through
-the first detailed pass; on two other machines the tile repeated exactly while the top's global route differed
-(by 14 um of wire in rebuild-1, by 4,693 um in rebuild-2; `runs/rebuild.rst`). `scripts/fingerprint.sh BUILD` prints
-the MD5 of every stage product, and `runs/rebuild-2-fingerprints.txt` is its output for rebuild-2.
+`TOP_THREADS` (12) are pinned. The tile repeats byte for byte; the top does not always, since OpenROAD's
+`optimize_mirroring` settles ties in an order that follows memory addresses (rebuild-3 differed from rebuild-2 by
+one buffer's orientation from the clock tree on; `runs/rebuild.rst`). `scripts/fingerprint.sh BUILD` prints the MD5
+of every stage product; `runs/rebuild-2-fingerprints.txt` and `runs/rebuild-3-fingerprints.txt` are its output for
+those runs.
