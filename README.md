@@ -137,7 +137,7 @@ Open:
 - `make signoff` of rebuild-3 was started twice on the one commit (the first start's flags were refused by the
   sign-off tool, see above); no single start has run from the empty folder to the end
 - the tile views' setup checks at the tiles' inputs are scalars at zero input slew: on the finished top they read
-  setup up to 37.3 ps optimistic (slow) and 28.3 ps (fast) against flat timing, and hold up to 1.5 ps optimistic out
+  setup up to 37.1 ps optimistic (slow) and 28.3 ps (fast) against flat timing, and hold up to 1.5 ps optimistic out
   of the tiles (own-tile-edge, own-checks-7); the integration notes give the margins; the flat timing check
   (`scripts/own_flat_timing.tcl`) reads the tiles' SPEF with `-path`, which leaves every net across a tile's edge
   without its wire
