@@ -90,7 +90,7 @@ $(TOP_DIR)/drop.hash: FORCE | $(TILE_LIB)
 	@scripts/stamp $@ "$(TOP_SUPPLY_V) $(TOP_TILE_POWER_MW) $(TOP_IR_SCALE)" flow/top_grid_drop.tcl $(TILE_LIB)
 
 $(TOP_DIR)/place.hash: FORCE | $(TILE_LIB)
-	@scripts/stamp $@ "$(TOP_PLACE_SETTINGS)" flow/top_place.tcl $(TOP_SDC) $(TILE_LIB)
+	@scripts/stamp $@ "$(TOP_PLACE_SETTINGS)" flow/top_place.tcl scripts/ordered_mirroring.tcl $(TOP_SDC) $(TILE_LIB)
 
 # stages
 $(TOP_DIR)/2_floorplan.odb: $(TILE_LEF) $(TOP_DIR)/1_synth.v $(TOP_DIR)/floorplan.hash

@@ -42,7 +42,7 @@ endef
 # The tile's views are order-only prerequisites: they are built when missing,
 # and the stamps, which hash their content, decide whether a stage reruns.
 $(TOP_DIR)/scan.hash: FORCE | $(TOP_TILE_VIEWS)
-	@scripts/stamp $@ "$(DONT_USE_CELLS)" $(TOP_BACK_SETUP) flow/top_scan.tcl scripts/top_back_scan_check.tcl \
+	@scripts/stamp $@ "$(DONT_USE_CELLS)" $(TOP_BACK_SETUP) flow/top_scan.tcl scripts/ordered_mirroring.tcl scripts/top_back_scan_check.tcl \
 	  $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 # clock leaf split in the tree stage: limit in ps at register pins at the slow
@@ -51,7 +51,7 @@ $(TOP_DIR)/scan.hash: FORCE | $(TOP_TILE_VIEWS)
 export TOP_TREE_SLEW_PS = 45
 
 $(TOP_DIR)/cts.hash: FORCE | $(TOP_TILE_VIEWS)
-	@scripts/stamp $@ "$(DONT_USE_CELLS) $(TOP_TREE_SLEW_PS)" $(TOP_BACK_SETUP) flow/top_cts.tcl scripts/top_back_balance.tcl \
+	@scripts/stamp $@ "$(DONT_USE_CELLS) $(TOP_TREE_SLEW_PS)" $(TOP_BACK_SETUP) flow/top_cts.tcl scripts/ordered_mirroring.tcl scripts/top_back_balance.tcl \
 	  scripts/top_back_split.tcl scripts/top_back_report.tcl \
 	  $(TOP_SDC) $(TOP_TILE_VIEWS)
 

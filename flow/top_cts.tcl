@@ -245,7 +245,9 @@ foreach pattern $dont_use_cells {
 }
 
 detailed_placement
-optimize_mirroring
+# OpenROAD's optimize_mirroring visits equal nets in memory order; see the script.
+source scripts/ordered_mirroring.tcl
+ordered_mirroring
 check_placement -verbose
 
 write_db $out_dir/7_cts.odb

@@ -176,7 +176,9 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
-optimize_mirroring
+# OpenROAD's optimize_mirroring visits equal nets in memory order; see the script.
+source scripts/ordered_mirroring.tcl
+ordered_mirroring
 check_placement -verbose
 
 # reports

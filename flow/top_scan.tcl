@@ -300,7 +300,9 @@ global_connect
 estimate_parasitics -placement
 repair_design
 detailed_placement
-optimize_mirroring
+# OpenROAD's optimize_mirroring visits equal nets in memory order; see the script.
+source scripts/ordered_mirroring.tcl
+ordered_mirroring
 check_placement -verbose
 report_worst_slack -max
 report_tns
