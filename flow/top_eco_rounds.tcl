@@ -45,9 +45,43 @@ if {$markers == 0} {
     error "eco rounds: $markers markers left after the first round and TOP_ECO_ROUNDS is $rounds, see $first"
   }
   set changed [marker_nets $block $first 1]
+  set access_retries 0
   for {set round 2} {1} {incr round} {
     set report $out_dir/reports/8_eco_drc_$round.rpt
-    if {![catch {route_changed_nets $changed $report $::env(TOP_ECO_ROUND_STEPS)} message]} {
+    utl::teeStringBegin
+    set failed [catch {route_changed_nets $changed $report $::env(TOP_ECO_ROUND_STEPS)} message]
+    set round_log [utl::teeStringEnd]
+    # The router can stop with DRT-1231 on a pin of a held net next to the nets
+    # that it routes again (rebuild-4, third round: a flop's D pin). The nets of
+    # such pins lose their wires too and the round is run again, at most
+    # twice in the stage.
+    if {$failed && [regexp {DRT-1231} $message]} {
+      set pins [lsort -unique [lmap {all pin} [regexp -all -inline \
+        {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $round_log] {set pin}]]
+      if {![llength $pins]} {
+        error "eco rounds: round $round stopped with DRT-1231 and the log names no pin: $message"
+      }
+      if {[incr access_retries] > 2} {
+        error "eco rounds: round $round stopped with DRT-1231 a third time, on $pins"
+      }
+      foreach pin $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+          error "eco rounds: DRT-1231 names $pin, whose cell is not in the design"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+          error "eco rounds: DRT-1231 names $pin, which has no signal net to route again"
+        }
+        lappend changed [[$iterm getNet] getName]
+      }
+      set changed [lsort -unique $changed]
+      puts "eco rounds: round $round stopped with DRT-1231 on $pins; their nets join the round, now [llength $changed] nets"
+      incr round -1
+      continue
+    }
+    if {!$failed} {
       if {[file exists $report]} {
         file copy -force $report $out_dir/reports/8_eco_drc.rpt
       }
