@@ -303,9 +303,11 @@ after the Vt stage, with the routed tile's views and the top's extracted parasit
 
 The typical corner is not in the flow's report. Sign-off holds each port register within 5% of the period of the
 mean arrival (50.9 ps for ``clk``). ``hclk`` reaches the AHB slave's registers at a mean of 186.7 ps (182.9 to 191.2
-ps) at the slow corner and 130.3 ps (126.7 to 135.5 ps) at the fast corner, in the same run. The top's tree is not
-the same from build to build (its mirroring step, ``runs/rebuild.rst``): rebuild-2 gave 514.4 ps and 312.6 ps, and
-the earlier build (top-vt-2) 502.6 ps and 301.1 ps. Only the figures of the set that is handed over hold for it.
+ps) at the slow corner and 130.3 ps (126.7 to 135.5 ps) at the fast corner, in the same run. The top's tree of
+that flow was not the same from build to build (its mirroring step, ``runs/rebuild.rst``): rebuild-2 gave 514.4 ps
+and 312.6 ps, and the earlier build (top-vt-2) 502.6 ps and 301.1 ps. From commit 5d3d0a0 the top's flow mirrors
+cells in a fixed order and repeated through global route (rebuild-4), but no top of that flow has been signed off,
+so the figures here stay rebuild-3's. Only the figures of the set that is handed over hold for it.
 
 Port budgets
 ~~~~~~~~~~~~

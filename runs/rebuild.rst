@@ -507,3 +507,90 @@ after the first start (stage table: ``runs/rebuild-3-stages.rst``, generated).
 
 What rebuild-3 does not show: a single start of ``make signoff`` from the empty folder to its end, and a top that
 builds the same way twice.
+
+rebuild-4: the top repeats; one start of make signoff
+-------------------------------------------------------
+
+Mirroring in a fixed order
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 5d3d0a0 replaces ``optimize_mirroring`` in the top's placement, scan and clock tree stages by
+``scripts/ordered_mirroring.tcl``. It makes the same greedy pass as the tool: net boxes by decreasing half-perimeter,
+the movable cells with a pin on a box's edge as candidates, each visited once, and a cell mirrored about its
+vertical axis when that shortens the sum of its nets' half-perimeters; nets of more than 100 cell pins, supply and
+special nets left out. Every order in it comes from the design alone: nets of equal half-perimeter by name, a net's
+pins by cell and pin name, a cell's nets by name. A tie in the wire sum keeps the cell as it is. It gained what the
+tool gained and took about 20 s a call::
+
+   ordered_mirroring: 14161 cells mirrored, half-perimeter 408328.6 um before, 402447.1 um after (-1.44%)   placement
+   ordered_mirroring: 15551 cells mirrored, half-perimeter 460760.8 um before, 454891.3 um after (-1.27%)   scan
+   ordered_mirroring: 16829 cells mirrored, half-perimeter 490421.1 um before, 483690.1 um after (-1.37%)   clock tree
+
+against ``optimize_mirroring``'s -1.3% at scan and -1.4% at the tree in rebuild-3. The tile's placement and clock
+tree stages still call ``optimize_mirroring``; the tile has repeated byte for byte in every build on this machine
+(rebuild-1 to rebuild-4), but nothing in its stages rules the tie out.
+
+Runs detD1 and detD2: the top's stages from floorplan to global route, twice, side by side at the pinned 12 threads,
+each in a build folder of its own that held a copy of rebuild-3's tile and the top's synthesis, with the files of
+commit 5d3d0a0 (run just before the commit). Every database (``2_floorplan.odb`` to ``8_groute.odb``) was equal byte for byte between the two
+(``scripts/fingerprint.sh``). rebuild-4 (below) built the tile again, equal to rebuild-3's byte for byte, and its top
+gave the same databases again, through global route: 44,086 um of clock nets, 577,651 um of signal wire and 366,791
+vias. detD1's route stage was then run beside rebuild-4's tile stages and stopped after the router's first pass:
+24,381 markers, as in rebuild-4's route stage. So three builds of the top agree through global route and in the
+first detailed pass.
+
+One start of make signoff
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+rebuild-4 is ``make signoff SIGNOFF_FLAGS=--record`` of commit 5d3d0a0 on a clean clone in an empty build folder,
+started once at 12:15:39 UTC. Beside it ran detD1's route stage (12 threads, during the tile's route stage), the
+tile's release run (4 threads, after the tile's sign-off run, beside the top's route stage) and ``make ci`` on a
+clean clone of 5d3d0a0 (3 threads, beside the top's route stage: 13 of 13 passed in 1,285 s), so the stage times are
+those of a loaded machine.
+
+The tile equalled rebuild-3's byte for byte (its GDS differs in the stream's date only), and its sign-off run passed
+(tile-final-11, 28 checks with the lock applicable, 20.1 minutes at 4 threads; the release bars in a run of their own
+passed, 29 checks, 18.4 minutes).
+
+The top's route stage ran six steps to no marker (24,381, 5,014, 381, 46, 21, 21, 0 markers; 91.1 minutes).
+Extracted, the routed top read setup -4.7 ps (slow), hold -14.2 ps (slow) and -13.5 ps (fast), with 52 slew
+violations; the worst hold paths run from ``u_tile5``'s ``cfg_rdata`` outputs into ``u_column1``'s registers. The
+ECO's first round routed 88 changed nets among held wires and left 6 markers (25.5 minutes); the second round
+routed their 11 nets again and left one, a short on M2 between ``net7710`` and a held clock net; the third round,
+routing ``net7710`` again, stopped 14.5 minutes in with DRT-1231 on the D pin of a flop 50 um away
+(``u_dist/g_tile[6].u_buffer/g_entry[12].word[2]``, net ``u_dist/net4252``). The stage failed, and ``make
+signoff`` ended at 15:29:56 UTC after 3 hours 14 minutes without the top's finish, its sign-off run, the hand-off
+or the own checks.
+
+This is the router stop that the sign-off tool's notes on closing (``signoff help closing``, section asap7 at
+20,000 cells and more) describe for ECO routes on routed blocks, with the remedy used here. Commit 3e76b9c
+reads the pin names from the round's log and runs the round again with those pins' nets routed as well, at most
+twice in the stage. ``make signoff`` was then started a second time on 3e76b9c in the same build folder at 15:37:56
+UTC; only the ECO rounds and what follows them ran again (and both sign-off runs, whose pass is keyed to every
+committed file).
+
+In the second start the tile's sign-off run passed again (tile-final-12, 28 checks, 26.7 minutes at 4 threads beside
+the ECO rounds). The top's ECO rounds stage ran the second round as before (one marker left) and the third round
+three times: the first stop named ``u_dist/net4252`` as before; with that net routed as well, the router stopped
+again with DRT-1231 on the SE pin of ``u_egress/g_fifo[5].u_fifo/g_entry[5].word[18]``, whose net joined too; the
+third run, with three nets, passed the router's opening step with 2,806 markers (25.6 minutes) and was in its repair
+steps when this record was written. The stage gives up after a third stop with DRT-1231 or markers after the
+third round; its end, the top's finish, its sign-off run, the hand-off and the own checks of rebuild-4 are not
+recorded here.
+
+The router's DRT-1231 comes from the ECO's held route: every other net is held as special wiring, and the router
+then works out pin access again for the cells around the nets that it routes. It named pins 50 um and more from the
+one net that the third round routed, on nets that no round had changed. Why those pins lose every access point was
+not traced; rounds one and two of this build and every round of rebuild-2 and rebuild-3 met no such stop.
+
+What rebuild-4 shows and does not show:
+
+* the top builds the same way on one machine: three builds agree byte for byte from floorplan through global route,
+  and two of them in the first detailed pass's 24,381 markers (detD1, rebuild-4);
+* the tile's flow and sign-off repeated rebuild-3 exactly (tile-final-11, tile-final-12);
+* no single start of ``make signoff`` has yet run from the empty folder to SIGNOFF PASS of both levels: rebuild-4's
+  first start stopped in the top's ECO rounds after 3 hours 14 minutes, at DRT-1231. The top of rebuild-4 has no
+  sign-off run. The signed-off top remains that of rebuild-3 (top-signoff-8, commit bef200b).
+
+Stage times: ``runs/rebuild-4-stages.rst`` (generated); fingerprints of the stage products that exist:
+``runs/rebuild-4-fingerprints.txt`` (generated).

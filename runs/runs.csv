@@ -116,3 +116,11 @@ rebuild-3-eco,eco,19.9,0.0,3.5,,0,,"rebuild-3: ECO (3 slew buffers, 12 resizes o
 top-signoff-8,signoff,19.9,,3.5,,0,140349,"rebuild-3: whole sign-off run of the top within make signoff (--record, 8 threads, 39.1 min beside its release run): SIGNOFF PASS, 29 checks with the lock applicable; 164.98 mW, 535,886 um, IR 0.91% at the top; release bars passed, 30 checks"
 own-checks-7,own,6.2,,3.5,,,,"rebuild-3: every own check passed within make signoff: flat timing, tile edge (views into tiles up to 37.1 ps optimistic on setup), scan of 36 chains, Vt mix 0.44% top, per-instance drop worst 1.28%"
 handoff-4,handoff,,,,,,,"rebuild-3: both sets pass 8 of 8 checks and print their manifests; the top's mended models within 0.4 ps on their clock-to-output arcs"
+detD-groute,route,38.6,0.0,5.2,0,,,"two builds of the top's stages from floorplan to global route (detD1, detD2) with the files of commit 5d3d0a0 (mirroring in a fixed order), side by side at 12 threads from a copy of rebuild-3's tile: every database equal byte for byte; 577,651 um of signal wire, 366,791 vias"
+detD1-droute0,route,,,,,24381,,"detD1's route stage stopped after the router's first pass: 24,381 markers, as in rebuild-4"
+tile-final-11,signoff,6.2,,10.2,,0,14053,"rebuild-4: make signoff of commit 5d3d0a0 from an empty build folder; the tile repeated rebuild-3 byte for byte; SIGNOFF PASS, 28 checks with the lock applicable (--record, 4 threads, 20.1 min beside the top's stages); release bars passed in a run of their own, 29 checks (18.4 min)"
+rebuild-4-groute,route,38.6,0.0,5.2,0,,,"rebuild-4: the top's databases from floorplan through global route equal to detD1's and detD2's byte for byte; clock nets 44,086 um, signals 577,651 um, 366,791 vias"
+rebuild-4-route,route,-4.7,-4.7,-14.2,,0,,"rebuild-4: detailed route 24,381 markers after the first pass, 0 after six steps (91.1 min); extracted setup -4.7 ps (slow), hold -14.2 ps (slow) and -13.5 ps (fast), 52 slew violations"
+rebuild-4-eco,eco,,,,,6,,"rebuild-4: ECO (2 slew buffers, 2 resizes, 40 hold buffers; 88 nets routed among held wires, 6 markers, 25.5 min); ECO rounds: second round 11 nets, one marker; third round stopped by DRT-1231 on a pin of a net that no round changed; make signoff ended after 3 h 14 min"
+tile-final-12,signoff,6.2,,10.2,,0,14053,"rebuild-4, second start on commit 3e76b9c: SIGNOFF PASS, 28 checks (--record, 26.7 min beside the top's ECO rounds), figures as tile-final-11"
+rebuild-4b-eco-rounds,eco,,,,,2806,,"rebuild-4, second start on 3e76b9c: third round stopped twice by DRT-1231 (u_dist/net4252, then an SE pin's net), each net added; the third run passed the opening step with 2,806 markers and was in its repair steps at the time of the record"

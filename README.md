@@ -21,9 +21,17 @@ clean clone in an empty build folder gave SIGNOFF PASS for the tile (tile-final-
 their manifests (handoff-4). The run took 3 hours 57 minutes from the empty folder, under the six-hour target, but its
 `make signoff` was started twice: the first start passed `--release` with `--record`, which the tool refuses, and
 was stopped after 59 minutes and started again with `--record`, resuming from the last finished stage. The
-tagged commit differs from bef200b only in records, documents and the records' table script
-(`runs/`, `doc/`, this file, `scripts/stage_table.py`); no flow, constraint, RTL or sign-off file differs. The top's build does not repeat exactly from run to run: OpenROAD's mirroring step
-chooses differently between equal candidates (see Status).
+tagged commit differs from bef200b only in records, documents and the records' table script.
+
+Since the tag, the top's flow changed in two places, and this commit's flow has not been through a whole sign-off of
+the top. Commit 5d3d0a0 mirrors cells in a fixed order (`scripts/ordered_mirroring.tcl`) in place of OpenROAD's
+`optimize_mirroring`, whose ties follow memory addresses: three builds of the top then agreed byte for byte through
+global route and two of them in the first detailed pass (runs detD1, detD2, rebuild-4). Run rebuild-4, `make
+signoff` of 5d3d0a0 from an empty build folder, passed the tile's sign-off (tile-final-11, byte for byte as
+rebuild-3) but stopped after 3 hours 14 minutes in the top's ECO rounds, where the router stopped with DRT-1231 (a
+pin without access point). Commit 3e76b9c runs such a round again with that pin's net routed as well; `make
+signoff` was started again on it in the same folder, and that run was still in the ECO rounds when this commit was
+written, so rebuild-4 has no top sign-off (`runs/rebuild.rst`).
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the review table is
 `doc/design_review.rst`, and what chip integration needs is in `doc/integration.rst`. Run records are in `runs/`, with
@@ -84,6 +92,11 @@ Closed at this commit:
   database were equal byte for byte through detailed placement and differed after that step in one flop's
   orientation; rebuild-3 differs from rebuild-2 in one hold buffer's orientation from the tree on. This differing
   build reached SIGNOFF PASS through the scripted stages with no hand step
+- that cause removed from the top's flow (5d3d0a0): the placement, scan and clock tree stages mirror cells by
+  `scripts/ordered_mirroring.tcl`, the same greedy pass in an order that depends on the design alone (nets by
+  half-perimeter, then by name), with the same gain (1.44%, 1.27% and 1.37% of half-perimeter). Runs detD1 and
+  detD2 and rebuild-4 gave byte-equal top databases from floorplan through global route (577,651 um of signal wire,
+  366,791 vias), and detD1 and rebuild-4 the same 24,381 markers after the router's first pass
 - rebuild-2 (`runs/rebuild.rst`): both levels built from an empty build folder on this machine and signed off
   (tile-final-9, top-signoff-7), every own check passed (own-checks-6)
 - two faults that only a clean build shows, fixed: the top's finish stamp did not wait for the tile's abstract and
@@ -96,9 +109,9 @@ Closed at this commit:
 - the RTL of both levels at full size, frozen at commit d679b88; the testbench (twelve runs, about 20 s on RTL);
   coverage and mutants in CI
 - constraints of both levels in both modes
-- `make ci` passed (13 of 13, the gate clock check included) on a clean clone of commit d74abeb with an empty
-  HOME, on 8 threads, and the CI run of `.ci/run` passed on commit 823bb51 (1,686 s); it was not run on the
-  commits after it
+- `make ci` passed (13 of 13, the gate clock check included) on a clean clone of commit 5d3d0a0 with an empty HOME,
+  on 3 threads beside rebuild-4 (1,285 s); the CI run of `.ci/run` passed on commit 7634f94 (777 s). Neither was
+  run on 3e76b9c or on this commit
 - the tile's whole sign-off run passed again on commit 2c1b730 (tile-final-8: SIGNOFF PASS, 29 checks, setup
   +6.2 ps, hold +10.2 ps, 45 minutes on 4 threads beside the top's ECO), as on d74abeb (tile-final-7)
 - the tile on this commit's flow: its route stage repairs slew 10% inside the limit, its ECO (three buffers and one
@@ -128,14 +141,16 @@ Closed at this commit:
 
 Open:
 
-- a build that repeats exactly: the mirroring step's choice between equal candidates cannot be fixed from the
-  flow's side except by leaving the step out or running it in a session of its own (a database read from a file,
-  one thread, where six runs gave one result); either changes every database after it and was not tried. The top
-  of rebuild-3 therefore differs from rebuild-2's (576,987 against 576,990 um of signal wire at global route, 24,541
-  against 24,155 markers after the first detailed pass), and the earlier machine's build differed in the same way
-  (most likely the same step; its databases are gone)
-- `make signoff` of rebuild-3 was started twice on the one commit (the first start's flags were refused by the
-  sign-off tool, see above); no single start has run from the empty folder to the end
+- one `make signoff` from an empty build folder to SIGNOFF PASS at both levels: rebuild-3 needed two starts (its
+  first start's flags were refused by the sign-off tool), and rebuild-4 stopped in the top's ECO rounds at the
+  router's DRT-1231 after 3 hours 14 minutes; its second start, on 3e76b9c, had not ended when this commit was
+  written. The top of this commit's flow (ordered mirroring, DRT-1231 retry) has no sign-off run; the signed-off
+  top is rebuild-3's, of commit bef200b
+- the router's DRT-1231 in the ECO's held route: it named pins 50 um and more from the one net being routed, on nets
+  that no round had changed; the cause inside the router was not traced, and each retry costs about 15 minutes
+- the tile's placement and clock tree stages still call `optimize_mirroring`, with the same tie order; the tile has
+  repeated byte for byte in every build on this machine (rebuild-1 to rebuild-4), which shows no tie there but does
+  not rule one out
 - the tile views' setup checks at the tiles' inputs are scalars at zero input slew: on the finished top they read
   setup up to 37.1 ps optimistic (slow) and 28.3 ps (fast) against flat timing, and hold up to 1.5 ps optimistic out
   of the tiles (own-tile-edge, own-checks-7); the integration notes give the margins; the flat timing check
@@ -176,8 +191,8 @@ contain. Nothing else is installed.
 
 `build/` holds every product and is not committed. A stage reruns when the content of its inputs changes, not their
 dates, and each stage appends its start and end to `build/stage_times.txt`. `NUM_THREADS` (8) and the top's
-`TOP_THREADS` (12) are pinned. The tile repeats byte for byte; the top does not always, since OpenROAD's
-`optimize_mirroring` settles ties in an order that follows memory addresses (rebuild-3 differed from rebuild-2 by
-one buffer's orientation from the clock tree on; `runs/rebuild.rst`). `scripts/fingerprint.sh BUILD` prints the MD5
-of every stage product; `runs/rebuild-2-fingerprints.txt` and `runs/rebuild-3-fingerprints.txt` are its output for
-those runs.
+`TOP_THREADS` (12) are pinned. The tile repeats byte for byte, and from commit 5d3d0a0 the top
+does through global route and the router's first pass (rebuild-4; rebuild-3 had differed from rebuild-2 by one
+buffer's orientation from the clock tree on, through `optimize_mirroring`; `runs/rebuild.rst`). `scripts/fingerprint.sh BUILD` prints the MD5
+of every stage product; `runs/rebuild-2-fingerprints.txt`, `runs/rebuild-3-fingerprints.txt` and `runs/rebuild-4-fingerprints.txt` are its
+output for those runs.
