@@ -573,8 +573,9 @@ In the second start the tile's sign-off run passed again (tile-final-12, 28 chec
 the ECO rounds). The top's ECO rounds stage ran the second round as before (one marker left) and the third round
 three times: the first stop named ``u_dist/net4252`` as before; with that net routed as well, the router stopped
 again with DRT-1231 on the SE pin of ``u_egress/g_fifo[5].u_fifo/g_entry[5].word[18]``, whose net joined too; the
-third run, with three nets, passed the router's opening step with 2,806 markers (25.6 minutes) and was in its repair
-steps when this record was written. The stage gives up after a third stop with DRT-1231 or markers after the
+third run, with three nets, passed the router's opening step with 2,806 markers (25.6 minutes); its first repair
+step still showed 2,780 markers 13 minutes in, at 17:15 UTC, when this record was last updated. A run that
+repairs that many markers one step at a time does not end soon, and it was not waited for. The stage gives up after a third stop with DRT-1231 or markers after the
 third round; its end, the top's finish, its sign-off run, the hand-off and the own checks of rebuild-4 are not
 recorded here.
 
