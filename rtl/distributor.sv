@@ -50,29 +50,43 @@ module distributor
   logic open_round;
   logic [N_TILES-1:0] mark_now;
   logic [N_TILES-1:0] tag_hit;
+  logic [N_TILES-1:0] stale;
+  logic [N_TILES-1:0] stale_now;
   logic [31:0] west_data;
   logic [2:0] west_tag;
   logic west_valid;
   logic west_slot;
+  logic west_fresh;
 
   assign pending_now = pending || boundary_west;
   assign open_round = in_valid && in_tag == 3'd0 && pending_now;
   assign mark_now = open_round ? '1 : mark;
   assign tag_hit = in_valid ? N_TILES'(1) << in_tag : '0;
 
+  // A tile starts in the cycle after the boundary, with boundary_west. A mark that is
+  // still set then was set by a round opened before that boundary: it is stale for
+  // the started tile until its tag's next sample takes it, or until a new round sets
+  // every mark again. A stale mark still gives its sample the slot bit, for running
+  // tiles, but a started tile begins only at a fresh one.
+  assign stale_now = open_round ? '0 : stale | (mark & start);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       boundary_west <= 1'b0;
       pending <= 1'b0;
       mark <= '0;
+      stale <= '0;
       west_valid <= 1'b0;
       west_slot <= 1'b0;
+      west_fresh <= 1'b0;
     end else begin
       boundary_west <= boundary;
       pending <= pending_now && !open_round;
       mark <= mark_now & ~tag_hit;
+      stale <= stale_now & ~tag_hit;
       west_valid <= in_valid;
       west_slot <= in_valid && mark_now[in_tag];
+      west_fresh <= in_valid && mark_now[in_tag] && !stale_now[in_tag];
     end
   end
 
@@ -86,6 +100,7 @@ module distributor
   logic [2:0] centre_tag;
   logic centre_valid;
   logic centre_slot;
+  logic centre_fresh;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,32 +114,41 @@ module distributor
     centre_data <= west_data;
     centre_tag <= west_tag;
     centre_slot <= west_slot;
+    centre_fresh <= west_fresh;
   end
 
   // column stage, sorted by tag
   logic [COLUMNS-1:0][31:0] column_data;
   logic [COLUMNS-1:0] column_slot;
+  logic [COLUMNS-1:0] column_fresh;
   logic [N_TILES-1:0] column_valid;
   logic [N_TILES-1:0] column_start;
+  logic [N_TILES-1:0] column_settle;
   logic [N_TILES-1:0] column_running;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < COLUMNS; c++) begin
       column_data[c] <= centre_data;
       column_slot[c] <= centre_slot;
+      column_fresh[c] <= centre_fresh;
     end
   end
 
+  // The samples in the column and centre stages when a start reaches the column stage
+  // left the west end before the start did, and came to the pins before the boundary;
+  // a started tile takes neither (column_start and the cycle after it, column_settle).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       column_valid <= '0;
       column_start <= '0;
+      column_settle <= '0;
       column_running <= '0;
     end else begin
       for (int t = 0; t < N_TILES; t++) begin
         column_valid[t] <= centre_valid && centre_tag == 3'(t);
       end
       column_start <= start;
+      column_settle <= column_start;
       column_running <= running;
     end
   end
@@ -144,17 +168,15 @@ module distributor
     logic [32:0] head;
     logic [2:0] credits;
 
-    assign marked = column_valid[t] && column_slot[C];
+    assign marked = column_valid[t] && column_slot[C] && column_fresh[C] && !column_settle[t];
     assign flush = column_start[t] || mode == D_OFF;
-    assign accept = column_start[t] ? marked : (mode == D_PASS && column_valid[t]) || (mode == D_HUNT && marked);
+    assign accept = !column_start[t] && ((mode == D_PASS && column_valid[t]) || (mode == D_HUNT && marked));
     assign push = accept && column_running[t];
     assign send = mode == D_PASS && !column_start[t] && !empty && credits != '0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         mode <= D_OFF;
-      end else if (column_start[t] && marked) begin
-        mode <= D_PASS;
       end else if (column_start[t]) begin
         mode <= D_HUNT;
       end else if (!column_running[t]) begin
