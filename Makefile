@@ -173,11 +173,8 @@ endef
 # The pass file is written only on SIGNOFF PASS; any other end leaves the run to
 # be made again.
 define run_signoff
-	rm -f $(SIGNOFF_DIR)/$(1).pass
 	start=$$(date +%s); \
-	if signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1; then \
-	  cp $< $(SIGNOFF_DIR)/$(1).pass; \
-	fi; \
+	scripts/signoff_level.sh $(1) $(2) $(SIGNOFF_DIR) $< $(SIGNOFF_FLAGS); \
 	echo "$(1) signoff $$start $$(date +%s)" >> $(BUILD)/stage_times.txt; \
 	tail -3 $(SIGNOFF_DIR)/$(1).log
 endef

@@ -44,6 +44,9 @@ step model python3 model/cgra_model.py --self-test
 step cases python3 tools/gen_cases.py --check
 step designs python3 scripts/design_json.py --check
 
+# make signoff keeps a level's pass file on SIGNOFF PASS alone
+step signoff_pass_file scripts/test_signoff_level.sh
+
 # sign-off of the sources
 step signoff_tile_rtl signoff run signoff/cgra_tile.toml --only "$SIGNOFF_RTL_CHECKS" -j "$NUM_THREADS" --out "$out/signoff_tile_rtl"
 step signoff_top_rtl signoff run signoff/cgra_top.toml --only "$SIGNOFF_RTL_CHECKS" -j "$NUM_THREADS" --out "$out/signoff_top_rtl"
