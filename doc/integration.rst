@@ -390,8 +390,8 @@ running. With that sequence and all inputs idle, no control output of the block 
        cycles of the rise, the first cycle included, gets either ERROR with no effect or is served normally, and
        its response always matches its effect. From the fifth ``hclk`` cycle on, transfers are served normally.
    * - ``hresetn`` low, ``rst_n`` high
-     - ``ahb_hreadyout`` is high with an OKAY response and no transfer is taken. The DFE, egress and AGC ports keep
-       running.
+     - ``ahb_hreadyout`` is high with an OKAY response and no transfer is taken. The master must drive IDLE while
+       ``hresetn`` is low, as AHB-Lite requires. The DFE, egress and AGC ports keep running.
    * - first cycle after ``hresetn`` rises
      - A transfer is taken. ``ahb_hreadyout`` stays low until the slave's reset has ended and any handshake from
        before the reset has finished, and the transfer is then served normally.

@@ -180,8 +180,10 @@ DFE input
 
 A sample is taken at each rising edge of ``clk`` with ``dfe_in_valid`` high. There is no backpressure, and gaps are
 allowed anywhere. The slot-start marks assume that the DFE sends the antennas in rounds of tags 0 to 7, because a
-round is opened by its tag-0 sample. A sample for a tile that is not running, or that comes before the tile's first
-marked sample after its start, is discarded without a flag.
+round is opened by its tag-0 sample. A sample for a tile that is not running is discarded without a flag. A started
+tile's delivery begins with the first round opened at or after the boundary at which it started, and the samples
+before it are discarded without a flag, also those of a round opened before the boundary whose later samples arrive
+after it.
 
 Egress
 ~~~~~~
@@ -271,7 +273,8 @@ AHB port sees the following.
    * - Case
      - Outcome at the AHB port
    * - ``hresetn`` low
-     - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, no transfer is taken
+     - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, no transfer is taken. The master must drive IDLE while
+       ``hresetn`` is low, as AHB-Lite requires.
    * - transfer in the first cycle after ``hresetn`` rises
      - taken. ``ahb_hreadyout`` stays low until the slave's reset has ended and any handshake from before the reset
        has finished, then the transfer is served normally.
@@ -389,7 +392,8 @@ Timer
 Writing 1 to ``TIMER_CTRL.enable`` while it is 0 restarts the timer at cycle 0 of slot 0, which is a slot boundary.
 Writing 1 while it is 1 has no effect. Writing 0 stops the timer, which holds its value and makes no boundary until it
 is enabled again. ``SLOT_LEN`` and ``SLOT_COUNT`` should be written while the timer is stopped. A write while it runs
-takes effect in the slot under way. A ``SLOT_LEN`` below 63 acts as 63.
+takes effect in the slot under way. A length that the slot has already passed ends it at once. A ``SLOT_LEN`` below
+63 acts as 63 and reads back as written.
 
 Tile states
 ~~~~~~~~~~~

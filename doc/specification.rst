@@ -820,17 +820,24 @@ All eight antennas are therefore marked in one round, the first round that start
 length of at least 64 cycles (``SLOT_LEN`` of 63) keeps eight full-rate rounds in each slot.
 
 Samples for a tile that is not running are discarded. When a tile starts, its elastic buffer is emptied and its
-credits are set to four. Delivery then begins with the tile's first marked sample, and the samples before it are
-discarded. The path from the start to the first push must be at least as long as the path of the start pulse to the
-tile, so that no push reaches a landing buffer that is still held empty. A sample that finds its elastic buffer full
-is dropped and the tile's overflow flag is set. A dropped sample takes its mark with it.
+credits are set to four. Delivery then begins with the tile's first sample whose mark was set at or after the
+boundary at which the tile started, which is its sample of the first round opened at or after that boundary, and the
+samples before it are discarded. A mark that is still set when the tile starts was set by a round opened before the
+boundary. Its sample keeps the slot bit, which a running tile uses, but a started tile discards it. Every tile
+started at one boundary therefore begins with the same round, also when the DFE pauses inside a round across the
+boundary or across later boundaries. The path from the start to the first push must be at least as long as the path
+of the start pulse to the tile, so that no push reaches a landing buffer that is still held empty. A sample that
+finds its elastic buffer full is dropped and the tile's overflow flag is set. A dropped sample takes its mark with
+it.
 
 Egress and AGC
 ~~~~~~~~~~~~~~
 
 The egress words of each tile go into an 8-word FIFO. A round-robin arbiter that starts after the last granted tile
-moves one word per cycle into the output register at the east edge. ``egr_ready`` drives the enables of the output
-register and of a skid register next to the pin directly. The port then moves one word per cycle with a registered
+moves one word per cycle into its own register, the arbiter register, which feeds the output register and a skid
+register next to the pin at the east edge. ``egr_ready`` drives the enables of the output register and of the skid
+register directly. With ``egr_ready`` low, up to 11 words of one tile wait (8 in its FIFO and one in each of the three
+registers) before a word of that tile is dropped. The port then moves one word per cycle with a registered
 output. The tiles see no backpressure. A tile word that finds its FIFO full is dropped and the tile's egress-drop flag
 is set.
 
