@@ -69,7 +69,7 @@ $(TOP_DIR)/eco.hash: FORCE | $(TOP_TILE_VIEWS)
 	  $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 $(TOP_DIR)/eco_rounds.hash: FORCE
-	@scripts/stamp $@ "$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ECO_ROUND_STEPS) $(TOP_ECO_ROUNDS)" $(TOP_BACK_SETUP) flow/top_eco_rounds.tcl scripts/eco_route.tcl scripts/eco_markers.tcl scripts/top_back_droute.tcl
+	@scripts/stamp $@ "$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ECO_ROUND_STEPS) $(TOP_ECO_ROUNDS)" $(TOP_BACK_SETUP) flow/top_eco_rounds.tcl scripts/top_eco_rounds.sh scripts/eco_route.tcl scripts/eco_markers.tcl scripts/top_back_droute.tcl
 
 # Vt swap: setup margin in ps on the ECO database's own extracted parasitics
 export TOP_VT_MARGIN = 15
@@ -121,7 +121,11 @@ $(TOP_DIR)/8_eco_round1.odb: $(TOP_DIR)/8_route.odb $(TOP_DIR)/eco.hash
 	$(call run_top_stage,flow/top_eco.tcl,8_eco)
 
 $(TOP_DIR)/8_eco.odb: $(TOP_DIR)/8_eco_round1.odb $(TOP_DIR)/eco_rounds.hash
-	$(call run_top_stage,flow/top_eco_rounds.tcl,8_eco_rounds)
+	mkdir -p $(TOP_DIR)/logs
+	start=$$(date +%s); \
+	NUM_THREADS=$(TOP_THREADS) OPENROAD=$(OPENROAD) scripts/top_eco_rounds.sh > $(TOP_DIR)/logs/8_eco_rounds.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/8_eco_rounds.log; exit 1; }; \
+	echo "cgra_top 8_eco_rounds $$start $$(date +%s)" >> $(BUILD)/stage_times.txt
 
 # The Vt swap reads the parasitics extracted from the ECO's database.
 $(TOP_DIR)/8_vt.odb: $(TOP_DIR)/8_eco.odb $(TOP_DIR)/vt.hash

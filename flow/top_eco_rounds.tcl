@@ -1,10 +1,16 @@
-# Routing rounds of the top's ECO after its first.
-# Reads 8_eco_round1.odb and the first round's marker report, both written by
-# flow/top_eco.tcl. While markers are left, the next round routes their nets
-# again with every other wire held (route_changed_nets), up to TOP_ECO_ROUNDS
-# rounds in all, each with up to TOP_ECO_ROUND_STEPS repair steps. After the
-# last failing round a database with the markers is written for a later look,
-# and the stage fails.
+# One routing round of the top's ECO after its first, in a process of its own.
+# scripts/top_eco_rounds.sh runs the rounds. Round ECO_ROUND reads the database
+# and the marker report of the round before it, routes the nets of those
+# markers again with every other wire held (route_changed_nets), and writes
+# 8_eco_round<N>.status: "clean" with 8_eco.odb written, "markers" with
+# 8_eco_round<N>.odb and its report written, or "access" followed by the nets
+# of the pins that the router stopped on with DRT-1231.
+#
+# Every route_changed_nets that stopped with DRT-1231 was the second or a later
+# call in its OpenROAD process (rebuild-4: the third round, then twice more in
+# that process on other pins, and a try after those with 2,806 markers from
+# three nets), and every first call ran through. Each round and each try of a
+# round therefore starts a new process from the previous round's database.
 #
 # Clock nets stay held where a marker has another signal net. In top-eco-6 the
 # second round routed again the 31 nets of the first round's 26 markers, six of
@@ -15,89 +21,106 @@
 # timing repair was made for.
 source scripts/top_back_setup.tcl
 
-load_checkpoint $out_dir/8_eco_round1.odb
+set round $::env(ECO_ROUND)
+set previous [expr {$round - 1}]
+set status_file $out_dir/8_eco_round$round.status
+file delete -force $status_file
+load_checkpoint $out_dir/8_eco_round$previous.odb
 set block [ord::get_db_block]
 source scripts/eco_markers.tcl
 source scripts/eco_route.tcl
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 
-set first $out_dir/reports/8_eco_drc_1.rpt
-file delete -force $out_dir/reports/8_eco_drc.rpt $out_dir/8_eco_markers.odb
-foreach old [glob -nocomplain $out_dir/reports/8_eco_drc_*.rpt] {
-  if {[regexp {8_eco_drc_(\d+)(_check)?\.rpt$} $old -> round] && $round > 1} {
-    file delete -force $old
+proc finish {status} {
+  global out_dir status_file
+  if {$status eq "clean"} {
+    check_antennas -report_file $out_dir/reports/8_eco_antenna.rpt
+    write_db $out_dir/8_eco.odb
   }
-}
-set markers 0
-if {[file exists $first]} {
-  set stream [open $first]
-  set markers [regexp -all -line {^violation type} [read $stream]]
+  set stream [open $status_file w]
+  puts $stream $status
   close $stream
 }
-puts "eco rounds: the first round left $markers markers"
-if {$markers == 0} {
-  if {[file exists $first]} {
-    file copy -force $first $out_dir/reports/8_eco_drc.rpt
+
+proc eco_round {} {
+  global out_dir block round previous
+  # markers of the previous round
+  set last $out_dir/reports/8_eco_drc_$previous.rpt
+  set markers 0
+  if {[file exists $last]} {
+    set stream [open $last]
+    set markers [regexp -all -line {^violation type} [read $stream]]
+    close $stream
+  } elseif {$previous > 1} {
+    error "eco rounds: no marker report $last of round $previous"
   }
-} else {
-  set rounds $::env(TOP_ECO_ROUNDS)
-  if {$rounds < 2} {
-    error "eco rounds: $markers markers left after the first round and TOP_ECO_ROUNDS is $rounds, see $first"
+  puts "eco rounds: round $previous left $markers markers"
+  if {$markers == 0} {
+    if {[file exists $last]} {
+      file copy -force $last $out_dir/reports/8_eco_drc.rpt
+    }
+    finish clean
+    return
   }
-  set changed [marker_nets $block $first 1]
-  set access_retries 0
-  for {set round 2} {1} {incr round} {
-    set report $out_dir/reports/8_eco_drc_$round.rpt
-    utl::teeStringBegin
-    set failed [catch {route_changed_nets $changed $report $::env(TOP_ECO_ROUND_STEPS)} message]
-    set round_log [utl::teeStringEnd]
-    # The router can stop with DRT-1231 on a pin of a held net next to the nets
-    # that it routes again (rebuild-4, third round: a flop's D pin). The nets of
-    # such pins lose their wires too and the round is run again, at most
-    # twice in the stage.
-    if {$failed && [regexp {DRT-1231} $message]} {
-      set pins [lsort -unique [lmap {all pin} [regexp -all -inline \
-        {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $round_log] {set pin}]]
-      if {![llength $pins]} {
-        error "eco rounds: round $round stopped with DRT-1231 and the log names no pin: $message"
+
+  # nets of this round
+  set changed [marker_nets $block $last 1]
+  if {[info exists ::env(ECO_EXTRA_NETS)] && [file exists $::env(ECO_EXTRA_NETS)]} {
+    set stream [open $::env(ECO_EXTRA_NETS)]
+    foreach name [split [string trim [read $stream]] "\n"] {
+      if {$name ne ""} {
+        lappend changed $name
       }
-      if {[incr access_retries] > 2} {
-        error "eco rounds: round $round stopped with DRT-1231 a third time, on $pins"
-      }
-      foreach pin $pins {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-          error "eco rounds: DRT-1231 names $pin, whose cell is not in the design"
-        }
-        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
-          error "eco rounds: DRT-1231 names $pin, which has no signal net to route again"
-        }
-        lappend changed [[$iterm getNet] getName]
-      }
-      set changed [lsort -unique $changed]
-      puts "eco rounds: round $round stopped with DRT-1231 on $pins; their nets join the round, now [llength $changed] nets"
-      incr round -1
-      continue
     }
-    if {!$failed} {
-      if {[file exists $report]} {
-        file copy -force $report $out_dir/reports/8_eco_drc.rpt
-      }
-      puts "eco rounds: round $round routed [llength $changed] nets without a marker"
-      break
-    }
-    if {![regexp {^eco_route: \d+ markers left} $message]} {
-      error $message
-    }
-    puts "eco rounds: round $round left markers: $message"
-    if {$round >= $rounds} {
-      write_db $out_dir/8_eco_markers.odb
-      error "eco rounds: markers left after $rounds rounds, see $report and $out_dir/8_eco_markers.odb"
-    }
-    set changed [marker_nets $block $report 1]
+    close $stream
+    set changed [lsort -unique $changed]
   }
+  puts "eco rounds: round $round routes [llength $changed] nets"
+
+  set report $out_dir/reports/8_eco_drc_$round.rpt
+  utl::teeStringBegin
+  set failed [catch {route_changed_nets $changed $report $::env(TOP_ECO_ROUND_STEPS)} message]
+  set round_log [utl::teeStringEnd]
+
+  # a pin without access point
+  if {$failed && [regexp {DRT-1231} $message]} {
+    set pins [lsort -unique [lmap {all pin} [regexp -all -inline \
+      {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $round_log] {set pin}]]
+    if {![llength $pins]} {
+      error "eco rounds: round $round stopped with DRT-1231 and the log names no pin: $message"
+    }
+    set nets {}
+    foreach pin $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco rounds: DRT-1231 names $pin, whose cell is not in the design"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+        error "eco rounds: DRT-1231 names $pin, which has no signal net to route again"
+      }
+      lappend nets [[$iterm getNet] getName]
+    }
+    puts "eco rounds: round $round stopped with DRT-1231 on $pins"
+    finish [join [concat access [lsort -unique $nets]] "\n"]
+    return
+  }
+
+  if {!$failed} {
+    if {[file exists $report]} {
+      file copy -force $report $out_dir/reports/8_eco_drc.rpt
+    }
+    puts "eco rounds: round $round routed [llength $changed] nets without a marker"
+    finish clean
+    return
+  }
+  if {![regexp {^eco_route: \d+ markers left} $message]} {
+    error $message
+  }
+  puts "eco rounds: round $round left markers: $message"
+  write_db $out_dir/8_eco_round$round.odb
+  finish markers
 }
-check_antennas -report_file $out_dir/reports/8_eco_antenna.rpt
-write_db $out_dir/8_eco.odb
+
+eco_round
