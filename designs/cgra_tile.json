@@ -65,10 +65,10 @@
       "+test=reset_host",
       "+test=egress",
       "+test=stall",
-      "+test=sequencer",
-      "+test=bank",
+      "+test=sequencer,bank",
       "+test=agc",
       "+test=lifecycle",
+      "+test=start_pause",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

@@ -1462,13 +1462,14 @@ millivolts times 1.25, rounded.
 SRAM power
 ~~~~~~~~~~
 
-For power and IR the SRAMs count 2 mW per bank and 5 mW per context macro at full rate, 13 mW per tile and 104 mW for
-the array. The kit's fakeram Liberty files carry a placeholder clock energy of about 2.6 mW per macro at this clock,
-which would be counted on top. The flow therefore makes a run-time copy of each fakeram Liberty file under ``build/``
-with its power groups removed and its timing unchanged, and the flow and sign-off read that copy. The peak workload is
-the testbench's sustained run (``+test=workload``), with all eight tiles equalizing and both multipliers and both
-memory ports busy in each step. The power of the logic is taken from that run on the final netlist. The SRAM figures
-are estimates, and so are the power and drop figures that include them.
+For power and IR the SRAMs count 2 mW per bank and 5 mW per context macro at full rate, 13 mW per tile and 104 mW
+for the array. The kit's fakeram Liberty files carry a placeholder clock energy of about 2.6 mW per macro at this
+clock, which would be counted on top. The flow therefore makes a run-time copy of each fakeram Liberty file under
+``build/`` with its power groups removed and its timing unchanged, and the flow and sign-off read that copy. The
+peak workload is the testbench's sustained run (``+test=workload``), with all eight tiles equalizing and both
+multipliers and both memory ports busy in each step. The power of the logic is taken from the measured window of
+that run on the final netlist. The SRAM figures are estimates, and so are the power and drop figures that include
+them.
 
 Size
 ----
@@ -1533,7 +1534,7 @@ Verification
 
 An untimed reference model of the tile's step machine and of the top's data paths produces the expected streams for
 each test case. The self-checking testbench ``cgra_tb`` drives the top only through its ports and selects a run with
-``+test=NAME``.
+``+test=NAME``, or with several names separated by commas, which run in turn in one simulation.
 
 .. list-table::
    :header-rows: 1
@@ -1541,8 +1542,8 @@ each test case. The self-checking testbench ``cgra_tb`` drives the top only thro
    * - Run
      - Covers
    * - ``+test=workload``
-     - at least 20 slots of 1,024 cycles with all eight tiles equalizing and random gaps in ``dfe_in_valid``, the
-       throughput figure and all flags clear
+     - 22 slots of 960 cycles with all eight tiles equalizing and one sample in every cycle across the slot
+       boundaries, the throughput figure, the power window and all flags clear
    * - ``+test=host``
      - registers, context broadcast, bank load and readback, every ERROR case, IDLE and BUSY transfers, back-to-back
        NONSEQ transfers under an AHB-Lite protocol monitor
@@ -1557,10 +1558,9 @@ each test case. The self-checking testbench ``cgra_tb`` drives the top only thro
    * - ``+test=stall``
      - multiplies and loads in each step with the sample withheld 1 to 7 cycles, and a discard loop with the buffer
        empty and with a backlog
-   * - ``+test=sequencer``
-     - loops, branches and delay slots, halt, flags, and a program that reads the sample late in its body
-   * - ``+test=bank``
-     - bank conflicts, a store and a load on one address, load-use at four steps
+   * - ``+test=sequencer,bank``
+     - loops, branches and delay slots, halt, flags, and a program that reads the sample late in its body; bank
+       conflicts, a store and a load on one address, load-use at four steps
    * - ``+test=agc``
      - AGC words from all tiles, a full FIFO and its drop flag, and about 3,000 cycles of contending tiles in which
        every word at ``dfe_agc_*`` is checked against the round-robin order and the drops of the interface
@@ -1568,19 +1568,27 @@ each test case. The self-checking testbench ``cgra_tb`` drives the top only thro
    * - ``+test=lifecycle``
      - context and bank writes from 8 cycles before to 8 after a slot start, slot marks at all eight timer phases,
        restart after a halt with leftover samples, ``STOP`` from any step and from a sample wait
+   * - ``+test=start_pause``
+     - idle tiles started at a boundary across which the DFE pauses inside a round, after each of tags 0 to 6, with
+       marks up to 200 cycles old, the next round held across a second boundary, and tiles running across the
+       pause, which keep their slot bits
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - random programs against the model
 
-The workload prints ``FIGURE samples_per_kcycle N``, which is 1000 times the samples taken at the DFE input and
-delivered equalized at egress, over the cycles in which the DFE offered them. The goal is 1000.
+The workload prints ``FIGURE samples_per_kcycle N``, which is the number of samples taken at the DFE input and
+delivered equalized at egress per 1,000 cycles of its measured window. The window holds the whole slots after the
+first slot of the stream, and the DFE sends one sample in every cycle of it. The run prints the window as ``FIGURE
+power_from_ns`` and ``FIGURE power_to_ns`` in ns of simulation time, and power and IR take the activity of that
+window (``[power]`` in both sign-off configurations, held to the printed figures by
+``scripts/check_power_window.py`` in CI). The goal is 1000.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit d679b88, which is the last commit that changed ``rtl/``. The routed tile's sign-off run
-passed its RTL, gate-level, equivalence, structure and crossing checks on it, and no run of either level has called
-for an RTL change since. From the freeze on, an RTL change needs a reason from a report, a review finding or a
-failing test, and its commit names that reason. Coverage of lines and branches is part of CI from the freeze on.
+The RTL was frozen at commit d679b88. The one change since is commit a84ab3a in the distributor, for the start
+alignment of tiles after a round that pauses across their start boundary, with ``+test=start_pause`` as its failing
+test. The tile's RTL is unchanged. From the freeze on, an RTL change needs a reason from a report, a review finding
+or a failing test, and its commit names that reason. Coverage of lines and branches is part of CI from the freeze on.
 
 References
 ----------

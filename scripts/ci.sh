@@ -51,6 +51,9 @@ step signoff_pass_file scripts/test_signoff_level.sh
 step signoff_tile_rtl signoff run signoff/cgra_tile.toml --only "$SIGNOFF_RTL_CHECKS" -j "$NUM_THREADS" --out "$out/signoff_tile_rtl"
 step signoff_top_rtl signoff run signoff/cgra_top.toml --only "$SIGNOFF_RTL_CHECKS" -j "$NUM_THREADS" --out "$out/signoff_top_rtl"
 
+# power window of both configurations against the sustained run's markers
+step power_window python3 scripts/check_power_window.py "$out/signoff_top_rtl/bench/run.test=workload.log"
+
 # clock gates against their root clocks
 # The check binds itself to every ICG cell, which sign-off's bench rules forbid, so the bench runs here a
 # second time with it.

@@ -6,6 +6,12 @@ synth = "build/cgra_tile/1_synth.v"
 odb = "build/cgra_tile/9_final.odb"
 gds = "build/cgra_tile/9_final.gds"
 
+# power and ir take the sustained run's streaming window, as +test=workload prints it
+# (FIGURE power_from_ns and power_to_ns)
+[power]
+from_ns = 21700
+to_ns = 42222
+
 # run-time copies of the kit's views without the placeholder clock energy, timing unchanged
 [[macro]]
 name = "fakeram7_256x32"

@@ -7,6 +7,12 @@ synth = "build/cgra_top/1_synth.v"
 odb = "build/cgra_top/9_final.odb"
 gds = "build/cgra_top/9_final.gds"
 
+# power and ir take the sustained run's streaming window, as +test=workload prints it
+# (FIGURE power_from_ns and power_to_ns)
+[power]
+from_ns = 21700
+to_ns = 42222
+
 [[macro]]
 name = "cgra_tile"
 lef = "build/cgra_tile/views/cgra_tile.lef"

@@ -465,6 +465,20 @@ module cgra_tb;
     origin_high = transfers[0].done_cycle + 1;
   endtask
 
+  // exact slot phase, as a cycle in which a tag-0 sample driven at the pins is the first at or after a boundary
+  bit phase_known = 1'b0;
+  longint phase_cycle = 0;
+
+  function automatic longint exact_boundary(input longint after);
+    longint n;
+    n = (after - phase_cycle) / slot_cycles;
+    while (phase_cycle + n * slot_cycles < after)
+      n++;
+    while (phase_cycle + (n - 1) * slot_cycles >= after)
+      n--;
+    return phase_cycle + n * slot_cycles;
+  endfunction
+
   task automatic wait_cycle(input longint target);
     while (cycle < target)
       next_cycle();
@@ -927,12 +941,13 @@ module cgra_tb;
 
   bit case_request = 1'b0;
   string case_request_name;
-  bit case_request_figure;
+  bit case_request_sustained;
   bit case_result;
 
-  task automatic run_case(input string name, input bit print_figure, output bit ok);
+  // a sustained run streams one sample in every cycle across the slot boundaries and prints the figures
+  task automatic run_case(input string name, input bit sustained, output bit ok);
     case_request_name = name;
-    case_request_figure = print_figure;
+    case_request_sustained = sustained;
     case_request = 1'b1;
     wait (!case_request);
     ok = case_result;
@@ -942,64 +957,72 @@ module cgra_tb;
   initial begin : case_agent
     forever begin
       wait (case_request);
-      case_body(case_request_name, case_request_figure, case_result);
+      case_body(case_request_name, case_request_sustained, case_result);
       case_request = 1'b0;
     end
   end
 
-  task automatic case_body(input string name, input bit print_figure, output bit ok);
-    bit [31:0] info;
-    bit [31:0] flags;
+  // measured window of the sustained run
+  longint window_from_cycle = 0;
+  longint window_to_cycle = 0;
+  longint window_from_ns = 0;
+  longint window_to_ns = 0;
+  longint window_samples = 0;
+
+  // Round 0 opens 4 cycles after a boundary and the rounds follow without a gap, so every later boundary
+  // also comes 4 cycles before the tag-0 sample of the round it marks. The window holds the whole slots
+  // after the first one.
+  task automatic stream_sustained(input string name);
+    longint first_boundary;
+    longint valid_from;
+    int slot_length;
+    int slots;
+
+    slot_length = case_slot_rounds * 8;
+    slots = case_rounds / case_slot_rounds;
+    first_boundary = exact_boundary(cycle + 16);
+    window_from_cycle = first_boundary + slot_length;
+    window_to_cycle = first_boundary + longint'(slots) * slot_length;
+    streaming = 1'b1;
+    wait_cycle(first_boundary + 4);
+    fork
+      begin
+        for (int r = 0; r < case_rounds; r++) begin
+          stream_round = r;
+          if (r % case_slot_rounds == 0 && cycle != first_boundary + 4 + 8 * longint'(r))
+            fail($sformatf("case %s: round %0d opens in cycle %0d, %0d cycles after its boundary", name, r,
+                           cycle, cycle - (first_boundary + 8 * longint'(r))));
+          for (int t = 0; t < 8; t++) begin
+            if (cycle == window_from_cycle) begin
+              window_from_ns = longint'($ceil($realtime));
+              valid_from = valid_cycles;
+            end
+            if (cycle == window_to_cycle) begin
+              window_to_ns = longint'($floor($realtime));
+              window_samples = valid_cycles - valid_from;
+            end
+            send_sample(case_stream[8 * r + t], 3'(t));
+          end
+        end
+        if (cycle <= window_to_cycle)
+          fail($sformatf("case %s: the stream ended in cycle %0d, before the window's end in cycle %0d", name, cycle,
+                         window_to_cycle));
+        streaming = 1'b0;
+      end
+      begin
+        while (streaming) begin
+          idle_cycles(random_range(40, 200));
+          if (streaming)
+            read_timer();
+        end
+      end
+    join
+  endtask
+
+  task automatic stream_gapped(input string name);
     longint first_boundary;
     longint deadline;
-    longint stream_cycles;
-    int last_progress;
-    int slot_length;
-    bit complete;
     bit late;
-
-    load_case(name, ok);
-    if (!ok)
-      return;
-
-    // the expected data assumes registers that only rst_n clears
-    fresh_core();
-    if (ready_high_from == -2)
-      ready_high_from = case_rounds / 2;
-
-    reg_read(REG_INFO, info);
-    if (info[15:8] < case_alus) begin
-      fail($sformatf("case %s needs %0d ALU cells, INFO says %0d", name, case_alus, info[15:8]));
-      ok = 1'b0;
-      return;
-    end
-
-    // program every used tile
-    load_program(case_tiles);
-    reg_write(REG_FLAGS, 32'hFFFF_FFFF);
-
-    // scoreboard
-    clear_scoreboard();
-    score_tiles = case_tiles;
-    score_egress_words = case_egress_words;
-    score_agc_words = case_agc_words;
-    score_egress = 1'b1;
-    score_agc = 1'b1;
-
-    // slots of 1,024 cycles when the rounds fit with the margins, else longer
-    if (case_slot_rounds == 0)
-      slot_length = 65536;
-    else if (slot_length_override > 0)
-      slot_length = slot_length_override;
-    else begin
-      slot_length = 1024;
-      while (case_slot_rounds * 8 + 56 > slot_length)
-        slot_length += 64;
-    end
-    reg_write(REG_ARM, case_tiles);
-    restart_timer(slot_length);
-    wait_state(state_of(case_tiles, 2'd2), 16'hFFFF, $sformatf("case %s start", name));
-    read_timer();
 
     // stream the rounds, holding dfe_in_valid low around every boundary
     first_boundary = next_boundary_index(cycle + 1);
@@ -1008,8 +1031,6 @@ module cgra_tb;
     late = 1'b0;
     streaming = 1'b1;
     stream_abort = 1'b0;
-    valid_cycles = 0;
-    stream_cycles = cycle;
     fork
       begin
         for (int r = 0; r < case_rounds && !stream_abort; r++) begin
@@ -1062,7 +1083,6 @@ module cgra_tb;
           end
         end
         streaming = 1'b0;
-        stream_cycles = cycle - stream_cycles;
       end
       begin
         while (streaming && case_slot_rounds > 0) begin
@@ -1072,6 +1092,79 @@ module cgra_tb;
         end
       end
     join
+  endtask
+
+  task automatic case_body(input string name, input bit sustained, output bit ok);
+    bit [31:0] info;
+    bit [31:0] flags;
+    int last_progress;
+    int slot_length;
+    bit complete;
+
+    load_case(name, ok);
+    if (!ok)
+      return;
+
+    // the expected data assumes registers that only rst_n clears
+    fresh_core();
+    if (ready_high_from == -2)
+      ready_high_from = case_rounds / 2;
+
+    reg_read(REG_INFO, info);
+    if (info[15:8] < case_alus) begin
+      fail($sformatf("case %s needs %0d ALU cells, INFO says %0d", name, case_alus, info[15:8]));
+      ok = 1'b0;
+      return;
+    end
+
+    // a sustained run needs the slot phase to the cycle, and tile 0 finds it before it takes its program
+    if (sustained) begin
+      if (case_slot_rounds == 0) begin
+        fail($sformatf("case %s has no slots to stream across", name));
+        ok = 1'b0;
+        return;
+      end
+      restart_timer(case_slot_rounds * 8);
+      load_echo_loop(8'h01);
+      find_phase();
+      if (!phase_known) begin
+        ok = 1'b0;
+        return;
+      end
+    end
+
+    // program every used tile
+    load_program(case_tiles);
+    reg_write(REG_FLAGS, 32'hFFFF_FFFF);
+
+    // scoreboard
+    clear_scoreboard();
+    score_tiles = case_tiles;
+    score_egress_words = case_egress_words;
+    score_agc_words = case_agc_words;
+    score_egress = 1'b1;
+    score_agc = 1'b1;
+
+    // slots of 1,024 cycles when the rounds fit with the margins, else longer
+    if (case_slot_rounds == 0)
+      slot_length = 65536;
+    else if (slot_length_override > 0)
+      slot_length = slot_length_override;
+    else begin
+      slot_length = 1024;
+      while (case_slot_rounds * 8 + 56 > slot_length)
+        slot_length += 64;
+    end
+    reg_write(REG_ARM, case_tiles);
+    if (!sustained)
+      restart_timer(slot_length);
+    wait_state(state_of(case_tiles, 2'd2), 16'hFFFF, $sformatf("case %s start", name));
+    if (sustained) begin
+      stream_sustained(name);
+    end else begin
+      read_timer();
+      stream_gapped(name);
+    end
 
     if (reset_round >= 0 && reset_is_core)
       return;
@@ -1099,14 +1192,19 @@ module cgra_tb;
     if (flags !== case_flags)
       fail($sformatf("case %s: FLAGS 0x%08x, expected 0x%08x", name, flags, case_flags));
 
-    if (print_figure) begin
+    // figures of the measured window, the samples in it counted as delivered in the share of words matched
+    if (sustained) begin
       longint delivered;
       longint expected_words;
+      longint window_cycles;
       expected_words = longint'(case_egress_words) * $countones(case_tiles);
-      delivered = expected_words > 0 ? longint'(egress_matched) * case_rounds * $countones(case_tiles) / expected_words : 0;
-      $display("workload: %0d samples offered in %0d valid cycles of %0d streaming cycles, %0d of %0d egress words matched",
-               case_rounds * 8, valid_cycles, stream_cycles, egress_matched, expected_words);
-      $display("FIGURE samples_per_kcycle %0d", valid_cycles > 0 ? delivered * 1000 / valid_cycles : 0);
+      delivered = expected_words > 0 ? window_samples * egress_matched / expected_words : 0;
+      window_cycles = window_to_cycle - window_from_cycle;
+      $display("%s: %0d samples in the %0d cycles from %0d to %0d ns, %0d of %0d egress words matched", name,
+               window_samples, window_cycles, window_from_ns, window_to_ns, egress_matched, expected_words);
+      $display("FIGURE power_from_ns %0d", window_from_ns);
+      $display("FIGURE power_to_ns %0d", window_to_ns);
+      $display("FIGURE samples_per_kcycle %0d", window_cycles > 0 ? delivered * 1000 / window_cycles : 0);
     end
 
     // back to idle
@@ -1780,6 +1878,56 @@ module cgra_tb;
       egress_seen[t].delete();
   endtask
 
+  // Tile 0, idle with an echo program, is armed just after a boundary and starts at the next one. Tag-0
+  // samples in every cycle around that boundary then give its phase to the cycle, because the first one
+  // that tile 0 sends back is the first at or after the boundary. A tag-0 sample well before the probes
+  // takes the pending mark of the earlier boundaries.
+  task automatic find_phase();
+    longint n;
+    longint probe_cycles [$];
+    int first;
+
+    phase_known = 1'b0;
+    collect_egress = 1'b1;
+    clear_seen();
+    read_timer();
+    read_timer();
+    n = next_boundary_index(cycle + 1);
+    wait_cycle(boundary_high(n) + 2);
+    reg_write(REG_ARM, 32'h01);
+    n++;
+    if (cycle + 48 > boundary_low(n)) begin
+      fail($sformatf("phase search: the ARM write ended in cycle %0d, too close to the boundary in cycles %0d..%0d",
+                     cycle, boundary_low(n), boundary_high(n)));
+    end else begin
+      wait_cycle(boundary_low(n) - 40);
+      send_sample({16'hFFFF, 16'hC0DE}, 3'd0);
+      wait_cycle(boundary_low(n) - 6);
+      while (cycle <= boundary_high(n) + 6) begin
+        probe_cycles.push_back(cycle);
+        send_sample({16'(probe_cycles.size() - 1), 16'hC0DE}, 3'd0);
+      end
+      idle_cycles(60);
+    end
+    reg_write(REG_STOP, 32'h01);
+    wait_state(16'h0, 16'h0003, "phase search stop");
+
+    first = egress_seen[0].size() > 0 ? int'(egress_seen[0][0][31:16]) : -1;
+    if (first < 1 || first >= probe_cycles.size()) begin
+      fail($sformatf("phase search: tile 0 first sent back %s, expected one of probes 1 to %0d around cycles %0d..%0d",
+                     first < 0 ? "nothing" : $sformatf("sample %0d", first), probe_cycles.size() - 1, boundary_low(n),
+                     boundary_high(n)));
+    end else begin
+      phase_cycle = probe_cycles[first];
+      phase_known = 1'b1;
+      $display("phase search: boundary in cycle %0d, timer reads gave %0d..%0d", phase_cycle, boundary_low(n),
+               boundary_high(n));
+    end
+    collect_egress = 1'b0;
+    clear_seen();
+    reg_write(REG_FLAGS, 32'hFFFF_FFFF);
+  endtask
+
   task automatic run_lifecycle();
     int first;
     int previous_first;
@@ -1915,6 +2063,235 @@ module cgra_tb;
       else
         check_step(1, 20 + index, step_expected[index], "context write across a start of tile 0");
     echo_run = 1'b0;
+    collect_egress = 1'b0;
+  endtask
+
+  // start after a paused round, on an echo that sends a slot sample with bit 11 of Q inverted
+  typedef struct {
+    int pause_tag;
+    int age;
+    int resume;
+    int hold_tag;
+    logic [7:0] running;
+  } pause_case_t;
+
+  typedef struct {
+    int round;
+    logic [2:0] tag;
+    bit slot;
+    longint marked;
+  } sent_sample_t;
+
+  sent_sample_t pause_sent [$];
+  int pause_round = 256;
+  bit model_pending = 1'b0;
+  logic [7:0] model_marks = '0;
+  longint model_opened = 0;
+  longint model_cycle = 0;
+
+  task automatic load_slot_echo(input logic [7:0] mask);
+    logic [255:0] branch_slot;
+    logic [255:0] egress_alu;
+
+    // branch on slot to 8, alu0 = smp_q ^ 0x0800
+    branch_slot = step_word(SEQ_BRANCH, 8, 16'h0800);
+    branch_slot[22:19] = 4'd1;
+    branch_slot[147:144] = 4'd7;
+    branch_slot[152:148] = 5'd15;
+    branch_slot[157:153] = 5'd13;
+
+    // egress smp_i alu0
+    egress_alu = step_word(0, 0, 0, 1'b0, 1'b1);
+    egress_alu[38:35] = 4'd1;
+
+    reg_write(REG_MASK, mask);
+    for (int s = 0; s < 64; s++)
+      case (s)
+        0: write_step(s, step_word(0, 0, 0, 1'b1));
+        1: write_step(s, branch_slot);
+        4: write_step(s, step_word(0, 0, 0, 1'b0, 1'b1));
+        5, 9: write_step(s, step_word(SEQ_BRANCH, 0));
+        8: write_step(s, egress_alu);
+        default: write_step(s, '0);
+      endcase
+  endtask
+
+  function automatic logic [31:0] pause_word(input int round, input int tag, input bit slot);
+    return {16'(round), 16'hA000 | 16'(tag) | (slot ? 16'h0800 : 16'h0000)};
+  endfunction
+
+  function automatic pause_case_t pause_case(input int pause_tag, input int age, input int resume, input int hold_tag,
+                                             input logic [7:0] running);
+    pause_case_t p;
+    p.pause_tag = pause_tag;
+    p.age = age;
+    p.resume = resume;
+    p.hold_tag = hold_tag;
+    p.running = running;
+    return p;
+  endfunction
+
+  // the bench keeps the marks by the specification's rule, with the cycle of the round that set them
+  task automatic send_marked(input int round, input int tag);
+    bit slot;
+    if (exact_boundary(model_cycle + 1) <= cycle)
+      model_pending = 1'b1;
+    model_cycle = cycle;
+    if (tag == 0 && model_pending) begin
+      model_marks = '1;
+      model_opened = cycle;
+      model_pending = 1'b0;
+    end
+    slot = model_marks[tag];
+    model_marks[tag] = 1'b0;
+    pause_sent.push_back('{round, 3'(tag), slot, model_opened});
+    send_sample(pause_word(round, tag, 1'b0), 3'(tag));
+  endtask
+
+  // each tile sends every sample of its tag from its first slot sample marked at or after its start
+  task automatic check_pause(input string what, input logic [7:0] running, input longint first_boundary,
+                             input longint boundary);
+    for (int t = 0; t < 8; t++) begin
+      logic [31:0] expected [$];
+      int rounds [$];
+      bit taking;
+      taking = 1'b0;
+      foreach (pause_sent[i])
+        if (pause_sent[i].tag == 3'(t)) begin
+          if (pause_sent[i].slot && pause_sent[i].marked >= (running[t] ? first_boundary : boundary))
+            taking = 1'b1;
+          if (taking) begin
+            expected.push_back(pause_word(pause_sent[i].round, t, pause_sent[i].slot));
+            rounds.push_back(pause_sent[i].round);
+          end
+        end
+      for (int i = 0; i < expected.size() || i < egress_seen[t].size(); i++) begin
+        if (i >= egress_seen[t].size()) begin
+          fail($sformatf("%s: tile %0d sent %0d words, expected %0d", what, t, egress_seen[t].size(), expected.size()));
+          break;
+        end
+        if (i >= expected.size()) begin
+          fail($sformatf("%s: tile %0d sent %0d words, expected %0d, the first extra 0x%08x", what, t,
+                         egress_seen[t].size(), expected.size(), egress_seen[t][i]));
+          break;
+        end
+        if (egress_seen[t][i] !== expected[i]) begin
+          fail($sformatf("%s: %s tile %0d word %0d is 0x%08x (round %0d), expected 0x%08x (round %0d)", what,
+                         running[t] ? "running" : "started", t, i, egress_seen[t][i], egress_seen[t][i][31:16],
+                         expected[i], rounds[i]));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // Round R opens age cycles before boundary B and pauses after pause_tag until resume cycles after B. Every
+  // tile not running is armed after the boundary before B and starts at B. With hold_tag, round R+1 pauses
+  // after that tag until resume cycles after the next boundary.
+  task automatic pause_variant(input pause_case_t p);
+    longint first_boundary;
+    longint previous_boundary;
+    longint boundary;
+    logic [7:0] starting;
+    string what;
+    string firsts;
+
+    starting = ~p.running;
+    what = $sformatf("start pause after tag %0d, round %0d opened %0d cycles before the boundary, resumed %0d after", p.pause_tag,
+                     pause_round + (p.running != 0 ? 6 : 0), p.age, p.resume);
+    if (p.hold_tag >= 0)
+      what = {what, $sformatf(", next round held after tag %0d across the following boundary", p.hold_tag)};
+    if (p.running != 0)
+      what = {what, $sformatf(", tiles %s running", tile_list(p.running))};
+    clear_seen();
+    pause_sent.delete();
+    model_pending = 1'b0;
+    model_marks = '0;
+    model_cycle = cycle;
+
+    first_boundary = exact_boundary(cycle + 48);
+    previous_boundary = first_boundary + slot_cycles;
+    boundary = previous_boundary + slot_cycles;
+    if (p.running != 0) begin
+      reg_write(REG_ARM, p.running);
+      if (cycle + 8 > first_boundary)
+        fail($sformatf("%s: ARM of the running tiles ended in cycle %0d, too close to their boundary in cycle %0d", what,
+                       cycle, first_boundary));
+    end
+
+    fork
+      begin
+        if (p.running != 0) begin
+          wait_cycle(first_boundary + 4);
+          repeat (6) begin
+            for (int t = 0; t < 8; t++)
+              send_marked(pause_round, t);
+            pause_round++;
+          end
+        end
+        wait_cycle(boundary - p.age);
+        for (int t = 0; t <= p.pause_tag; t++)
+          send_marked(pause_round, t);
+        wait_cycle(boundary + p.resume);
+        for (int t = p.pause_tag + 1; t < 8; t++)
+          send_marked(pause_round, t);
+        pause_round++;
+        for (int r = 0; r < 12; r++) begin
+          for (int t = 0; t < 8; t++) begin
+            if (p.hold_tag >= 0 && r == 0 && t == p.hold_tag + 1)
+              wait_cycle(boundary + slot_cycles + p.resume);
+            send_marked(pause_round, t);
+          end
+          pause_round++;
+        end
+      end
+      begin
+        wait_cycle(previous_boundary + 2);
+        reg_write(REG_ARM, starting);
+        if (cycle + 8 > boundary)
+          fail($sformatf("%s: ARM ended in cycle %0d, too close to the boundary in cycle %0d", what, cycle, boundary));
+      end
+    join
+
+    idle_cycles(40);
+    check_read(REG_STATE, 32'h0000_AAAA, {what, ": STATE after the boundary"});
+    reg_write(REG_STOP, 32'hFF);
+    wait_state(16'h0, 16'hFFFF, {what, ": stop"});
+    check_pause(what, p.running, first_boundary, boundary);
+    firsts = "";
+    for (int t = 0; t < 8; t++)
+      if (starting[t])
+        firsts = {firsts, " ", egress_seen[t].size() > 0 ? $sformatf("%0d", egress_seen[t][0][31:16]) : "none"};
+    $display("%s: the started tiles begin with rounds%s", what, firsts);
+  endtask
+
+  task automatic run_start_pause();
+    pause_case_t cases [$];
+    bit [31:0] flags;
+
+    fresh_core();
+    load_slot_echo(8'hFF);
+    restart_timer(128);
+    find_phase();
+    if (!phase_known)
+      return;
+    collect_egress = 1'b1;
+
+    for (int k = 0; k < 7; k++)
+      cases.push_back(pause_case(k, 12, 3, -1, 8'h00));
+    cases.push_back(pause_case(1, 40, 0, -1, 8'h00));
+    cases.push_back(pause_case(4, 100, 1, -1, 8'h00));
+    cases.push_back(pause_case(2, 200, 3, -1, 8'h00));
+    cases.push_back(pause_case(1, 12, 3, 3, 8'h00));
+    cases.push_back(pause_case(6, 30, 2, 0, 8'h00));
+    cases.push_back(pause_case(1, 12, 3, -1, 8'h0F));
+    cases.push_back(pause_case(5, 12, 3, 5, 8'hA5));
+    foreach (cases[i])
+      pause_variant(cases[i]);
+
+    reg_read(REG_FLAGS, flags);
+    if (flags !== 32'h0)
+      fail($sformatf("start_pause: FLAGS 0x%08x, expected 0", flags));
     collect_egress = 1'b0;
   endtask
 
@@ -2081,93 +2458,137 @@ module cgra_tb;
 
 
   // runs
+  // +test takes one name or several separated by commas, run in turn in one simulation
   bit run_go = 1'b0;
   bit run_done = 1'b0;
   int seed = 1;
+  string test_list = "";
+  string test_names [$];
 
   initial begin : case_runs
     bit ok;
-    wait (run_go);
-    case (test_name)
-      "workload": begin
-        gap_mode = 1;
-        run_case("workload", 1'b1, ok);
-        run_done = 1'b1;
-      end
-      "sequencer", "bank": begin
-        run_case(test_name, 1'b0, ok);
-        run_done = 1'b1;
-      end
-      "agc": begin
-        run_case("agc", 1'b0, ok);
-        run_agc_order();
-        run_done = 1'b1;
-      end
-      "random": begin
-        gap_mode = 3;
-        ready_drop_percent = 10;
-        run_case(seed == 2 ? "random2" : "random1", 1'b0, ok);
-        run_done = 1'b1;
-      end
-      "egress": begin
-        run_egress();
-        run_done = 1'b1;
-      end
-      "stall": begin
-        run_stall();
-        run_done = 1'b1;
-      end
-      "host", "reset_core", "reset_host", "lifecycle": ;
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        run_done = 1'b1;
-      end
-    endcase
+    forever begin
+      wait (run_go);
+      case (test_name)
+        "workload": begin
+          run_case("workload", 1'b1, ok);
+          run_done = 1'b1;
+        end
+        "sequencer", "bank": begin
+          run_case(test_name, 1'b0, ok);
+          run_done = 1'b1;
+        end
+        "agc": begin
+          run_case("agc", 1'b0, ok);
+          run_agc_order();
+          run_done = 1'b1;
+        end
+        "random": begin
+          gap_mode = 3;
+          ready_drop_percent = 10;
+          run_case(seed == 2 ? "random2" : "random1", 1'b0, ok);
+          run_done = 1'b1;
+        end
+        "egress": begin
+          run_egress();
+          run_done = 1'b1;
+        end
+        "stall": begin
+          run_stall();
+          run_done = 1'b1;
+        end
+        "host", "reset_core", "reset_host", "lifecycle", "start_pause": ;
+        default: begin
+          fail($sformatf("unknown test %s", test_name));
+          run_done = 1'b1;
+        end
+      endcase
+      wait (!run_go);
+    end
   end
 
   initial begin : host_run
-    wait (run_go);
-    if (test_name == "host") begin
-      run_host();
-      run_done = 1'b1;
+    forever begin
+      wait (run_go);
+      if (test_name == "host") begin
+        run_host();
+        run_done = 1'b1;
+      end
+      wait (!run_go);
     end
   end
 
   initial begin : reset_core_run
-    wait (run_go);
-    if (test_name == "reset_core") begin
-      run_reset_core();
-      run_done = 1'b1;
+    forever begin
+      wait (run_go);
+      if (test_name == "reset_core") begin
+        run_reset_core();
+        run_done = 1'b1;
+      end
+      wait (!run_go);
     end
   end
 
   initial begin : reset_host_run
-    wait (run_go);
-    if (test_name == "reset_host") begin
-      run_reset_host();
-      run_done = 1'b1;
+    forever begin
+      wait (run_go);
+      if (test_name == "reset_host") begin
+        run_reset_host();
+        run_done = 1'b1;
+      end
+      wait (!run_go);
     end
   end
 
   initial begin : lifecycle_run
-    wait (run_go);
-    if (test_name == "lifecycle") begin
-      run_lifecycle();
-      run_done = 1'b1;
+    forever begin
+      wait (run_go);
+      if (test_name == "lifecycle") begin
+        run_lifecycle();
+        run_done = 1'b1;
+      end
+      wait (!run_go);
+    end
+  end
+
+  initial begin : start_pause_run
+    forever begin
+      wait (run_go);
+      if (test_name == "start_pause") begin
+        run_start_pause();
+        run_done = 1'b1;
+      end
+      wait (!run_go);
     end
   end
 
   initial begin
+    string name;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0)
       random_state = 32'h1;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    name = "";
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list[i] == ",") begin
+        test_names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, test_list.substr(i, i)};
+      end
     power_on();
-    run_go = 1'b1;
-    wait (run_done);
+    foreach (test_names[i]) begin
+      test_name = test_names[i];
+      run_done = 1'b0;
+      run_go = 1'b1;
+      wait (run_done);
+      run_go = 1'b0;
+      idle_cycles(1);
+    end
+    test_name = test_list;
     finish_run();
   end
 
