@@ -12,7 +12,11 @@
 # three nets), and every first call ran through. Each round and each try of a
 # round therefore starts a new process from the previous round's database.
 #
-# Clock nets stay held where a marker has another signal net. In top-eco-6 the
+# In the second round clock nets stay held where a marker has another signal
+# net; from the third round on they are routed again with it. In rebuild-5 the
+# second and the third round each left the same M2 short between the held clock
+# net clknet_2_0__leaf_clk_gated_201 and u_loader/net8370, which the signal net
+# alone could not route round. In top-eco-6 the
 # second round routed again the 31 nets of the first round's 26 markers, six of
 # them clock nets of the top's tree (clknet_0_clk_gated_121, _157, _160 and
 # _163 among them): its first pass took 70.4 minutes and left 2,150 markers,
@@ -64,7 +68,7 @@ proc eco_round {} {
   }
 
   # nets of this round
-  set changed [marker_nets $block $last 1]
+  set changed [marker_nets $block $last [expr {$round < 3}]]
   if {[info exists ::env(ECO_EXTRA_NETS)] && [file exists $::env(ECO_EXTRA_NETS)]} {
     set stream [open $::env(ECO_EXTRA_NETS)]
     foreach name [split [string trim [read $stream]] "\n"] {
