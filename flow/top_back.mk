@@ -17,7 +17,7 @@ TOP_BACK_SETUP = scripts/top_back_setup.tcl
 TOP_VIEW_DIR = $(TOP_DIR)/views
 TOP_MODELS = $(TILE_CORNERS_ALL:%=$(TOP_VIEW_DIR)/cgra_top_%.lib)
 
-.PHONY: top-scan top-cts top-groute top-route top-eco top-vt top-final top-views top-bumps top-check-bumps
+.PHONY: top-scan top-cts top-groute top-route top-eco top-vt top-slew top-final top-views top-bumps top-check-bumps
 
 top-scan: $(TOP_DIR)/6_scan.odb
 top-cts: $(TOP_DIR)/7_cts.odb
@@ -25,6 +25,7 @@ top-groute: $(TOP_DIR)/8_groute.odb
 top-route: $(TOP_DIR)/8_route.odb
 top-eco: $(TOP_DIR)/8_eco.odb
 top-vt: $(TOP_DIR)/8_vt.odb
+top-slew: $(TOP_DIR)/8_slew.odb
 top-final: $(TOP_DIR)/9_final.gds $(TOP_DIR)/top_final.png
 top-views: $(TOP_VIEW_DIR)/cgra_top_slow.spef $(TOP_VIEW_DIR)/cgra_top.lef $(TOP_MODELS)
 top-bumps: $(TOP_BUMPS)
@@ -81,6 +82,11 @@ $(TOP_DIR)/vt.hash: FORCE | $(TOP_TILE_VIEWS)
 	@scripts/stamp $@ "$(DONT_USE_CELLS) $(TOP_VT_MARGIN)" $(TOP_BACK_SETUP) flow/top_extract.tcl flow/top_vt.tcl \
 	  scripts/top_back_report.tcl $(TOP_SDC) $(TOP_TILE_VIEWS)
 
+$(TOP_DIR)/slew.hash: FORCE | $(TOP_TILE_VIEWS)
+	@scripts/stamp $@ "$(DONT_USE_CELLS) $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_ECO_ROUND_STEPS)" $(TOP_BACK_SETUP) \
+	  flow/top_extract.tcl flow/top_slew.tcl scripts/top_slew_check.tcl scripts/eco_route.tcl scripts/top_back_droute.tcl \
+	  $(TOP_SDC) $(TOP_TILE_VIEWS)
+
 $(TOP_DIR)/final.hash: FORCE | $(TOP_TILE_LEF) $(TOP_TILE_GDS)
 	@scripts/stamp $@ "$(TOP_TILE_GDS)" $(TOP_BACK_SETUP) flow/top_finish.tcl scripts/top_back_stream.py \
 	  scripts/top_back_scan_check.tcl $(TOP_TILE_LEF) $(TOP_TILE_GDS)
@@ -135,7 +141,22 @@ $(TOP_DIR)/8_vt.odb: $(TOP_DIR)/8_eco.odb $(TOP_DIR)/vt.hash
 	  || { tail -20 $(TOP_DIR)/logs/8_eco_extract.log; exit 1; }
 	$(call run_top_stage,flow/top_vt.tcl,8_vt)
 
-$(TOP_DIR)/9_final.odb: $(TOP_DIR)/8_vt.odb $(TOP_DIR)/final.hash
+# A north input port whose one load is over the slew limit on the extracted
+# Vt database is routed again straight down M7 (flow/top_slew.tcl).
+$(TOP_DIR)/8_slew.odb: $(TOP_DIR)/8_vt.odb $(TOP_DIR)/slew.hash
+	mkdir -p $(TOP_DIR)/logs
+	EXTRACT_ODB=$(TOP_DIR)/8_vt.odb EXTRACT_SPEF=$(TOP_DIR)/8_vt.spef \
+	  $(OPENROAD) -exit -no_init -no_splash flow/top_extract.tcl > $(TOP_DIR)/logs/8_vt_extract.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/8_vt_extract.log; exit 1; }
+	$(call run_top_stage,flow/top_slew.tcl,8_slew)
+	EXTRACT_ODB=$@ EXTRACT_SPEF=$(TOP_DIR)/8_slew.spef \
+	  $(OPENROAD) -exit -no_init -no_splash flow/top_extract.tcl > $(TOP_DIR)/logs/8_slew_extract.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/8_slew_extract.log; rm -f $@; exit 1; }
+	SLEW_ODB=$@ SLEW_SPEF=$(TOP_DIR)/8_slew.spef \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/top_slew_check.tcl > $(TOP_DIR)/logs/8_slew_check.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/8_slew_check.log; rm -f $@; exit 1; }
+
+$(TOP_DIR)/9_final.odb: $(TOP_DIR)/8_slew.odb $(TOP_DIR)/final.hash
 	$(call run_top_stage,flow/top_finish.tcl,9_final)
 	$(call check_top_chains,$@,9_final_chains)
 

@@ -1,7 +1,7 @@
 source scripts/top_back_setup.tcl
 
 set ::clock_tree_built 1
-load_checkpoint $out_dir/8_vt.odb
+load_checkpoint $out_dir/8_slew.odb
 set block [ord::get_db_block]
 
 # taps

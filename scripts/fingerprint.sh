@@ -15,7 +15,7 @@ products=(
   cgra_tile/views/cgra_tile_fast.lib
   cgra_top/1_synth.v cgra_top/2_floorplan.odb cgra_top/3_pdn.odb cgra_top/5_place.odb cgra_top/6_scan.odb
   cgra_top/7_cts.odb cgra_top/8_groute.odb cgra_top/8_route.odb cgra_top/8_eco_round1.odb cgra_top/8_eco.odb
-  cgra_top/8_vt.odb cgra_top/9_final.odb cgra_top/9_final.v cgra_top/9_final.gds
+  cgra_top/8_vt.odb cgra_top/8_slew.odb cgra_top/9_final.odb cgra_top/9_final.v cgra_top/9_final.gds
 )
 for product in "${products[@]}"; do
   if [ -f "$build/$product" ]; then
