@@ -9,9 +9,11 @@ north edge. The block takes its supply only from bumps placed on its own M9 pads
 to place, supply, clock, reset and test the block. The behaviour at the ports is given in the Chocorua-CGRA interface
 document and the design in the Chocorua-CGRA specification.
 
-The hand-off set, the clock latencies, the hand-off section and the drop per instance come from release 1.0, run
-rebuild-3 (``make signoff`` of commit bef200b: sign-off runs tile-final-10 and top-signoff-8, own checks
-own-checks-7, hand-off handoff-4). Sections that name an earlier run (top-signoff-6, own-checks-5, tile-final-4)
+The hand-off set, the clock latencies and the hand-off section come from release 1.0, run rebuild-3 (``make
+signoff`` of commit bef200b: sign-off runs tile-final-10 and top-signoff-8, own checks own-checks-7, hand-off
+handoff-4). Run rebuild-5 built the block again with the distributor's start alignment after a paused round, which
+release 1.0 lacks; its top is not signed off (one pin over the slew limit, listed in ``signoff/pending``), and the
+Power and IR drop sections take their figures from it (top-signoff-9, tile-final-13, own-checks-8). Sections that name an earlier run (top-signoff-6, own-checks-5, tile-final-4)
 give that run's figures, which were not measured again where the section says so; the tile's figures are the same
 in every run since tile-final-6, as the tile repeated byte for byte.
 
@@ -198,8 +200,8 @@ list. The grid is given in the specification's Power grid and IR drop section.
 Power
 ~~~~~
 
-Power is that of the testbench's sustained workload (``+test=workload``) at the typical corner. VDD and VSS carry the
-same current.
+Power is that of the testbench's sustained workload (``+test=workload``) over its measured window, in which the DFE
+sends one sample in every cycle, at the typical corner. VDD and VSS carry the same current.
 
 .. list-table::
    :header-rows: 1
@@ -209,24 +211,24 @@ same current.
      - 1.25 times the workload
      - Run
    * - power of the block
-     - 165.3 mW
-     - 206.6 mW
-     - top-signoff-6
-   * - of which the eight tiles, 19.56 mW each
-     - 156.5 mW
-     - 195.6 mW
-     - tile-final-4
+     - 192.2 mW
+     - 240.3 mW
+     - top-signoff-9
+   * - of which the eight tiles, 22.63 mW each
+     - 181.0 mW
+     - 226.3 mW
+     - tile-final-13
    * - of which the SRAMs, at their fixed 13 mW a tile (estimate)
      - 104 mW
      - 130 mW
      - the specification's estimate
    * - current in VDD and in VSS at 0.7 V
-     - 236 mA
-     - 295 mA
+     - 275 mA
+     - 343 mA
      -
    * - mean current of a bump, 30 bumps a rail
-     - 7.9 mA
-     - 9.8 mA
+     - 9.2 mA
+     - 11.4 mA
      -
 
 The current of each bump was not reported. Activity comes from a simulation without cell delays, so glitch power is
@@ -247,25 +249,24 @@ workload's power, of which the tile takes 0.4% and the top 2.0% at the workload'
      - VSS
      - Limit
      - Run
-   * - top, worst anywhere, at the workload's power with each tile at 19.56 mW
-     - 0.68%
-     - 0.76%
+   * - top, worst anywhere, at the workload's power with each tile at 22.63 mW
+     - 0.77%
+     - 0.83%
      - 2.0%
-     - top-signoff-6
-   * - inside a tile, at its 19.56 mW (the same in all instances)
-     - 0.326% (2.28 mV)
-     - 0.311% (2.18 mV)
+     - top-signoff-9
+   * - inside a tile, at its 22.63 mW (the same in all instances)
+     - 0.348% (2.44 mV)
+     - 0.334% (2.34 mV)
      - 0.4%
-     - tile-final-4, tile-final-5
+     - tile-final-13
    * - top at the instance's pins plus the tile's own, at 1.25 times, worst instance
-     - at most 1.28%
-     - 1.28% (``u_tile1``)
+     - 1.32% (``u_tile3``)
+     - 1.45% (``u_tile1``)
      - 3.0%
-     - own-checks-5
+     - own-checks-8
 
-On rebuild-3 (own-checks-7, after top-signoff-8 with 0.91% (VDD) and 0.78% (VSS) at the top alone) the check gave
-the same per-instance sums as rebuild-2, worst 1.28% at ``u_tile1`` on VSS. The specification's Power grid and IR drop section gives the table per instance. Dynamic drop and
-current density were not measured.
+The specification's Power grid and IR drop section gives the table per instance. Dynamic drop and current density
+were not measured.
 
 Clocks
 ------
@@ -636,7 +637,10 @@ both directions) it gave:
 
 On the top of rebuild-3 (own-checks-7) the same check gave into the tiles setup up to +37.1 ps (slow) and +28.3 ps
 (fast) optimistic, out of them setup up to +7.8 and +4.1 ps and hold up to +1.2 and +1.5 ps, all inside the margins
-below.
+below. On the top of rebuild-5 (own-checks-8) it gave into the tiles setup up to +46.3 ps (slow, mean +19.3 ps) and
++37.9 ps (fast) optimistic, at ``u_tile7/cfg_wdata[206]``, which is beyond the margins below, out of them setup up to
++8.4 and +4.5 ps and hold up to +1.3 and +1.3 ps. Flat timing of that top (own-flat-timing, every tile's netlist and
+parasitics) met setup with +6.2 ps at the slow corner.
 
 So timing with the tiles' views keeps 38 ps of setup margin at the slow corner and 29 ps at the fast corner on paths
 into the tiles, 8 ps on setup out of them, and 2 ps of hold margin on paths out of the tiles, where the views are

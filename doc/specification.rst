@@ -1255,7 +1255,9 @@ beside two clock gates that drove several hundred flops before the clock tree (r
 the routed tile (tile-final-2) read 0.891% on VDD at the SRAM clock buffers at the left row ends, which drew over
 3.5 um of M1 rail to the first M5 pair, and found 38 V1.S.3 markers at the rail vias. The M2 rails halve the rail
 resistance and give the rail vias an end cap, and were added for both. The final grid drops 0.326% on VDD (2.28 mV)
-and 0.311% on VSS (2.18 mV) at the tile's 19.56 mW (tile-final-4, the same in tile-final-5).
+and 0.311% on VSS (2.18 mV) at the tile's 19.56 mW (tile-final-4, the same in tile-final-5), which was taken over the
+whole workload run. On the sustained run's measured window the tile takes 22.63 mW and the grid drops 0.348% on VDD
+(2.44 mV) and 0.334% on VSS (2.34 mV) (tile-final-13).
 
 Top grid
 ~~~~~~~~
@@ -1362,8 +1364,8 @@ figures.
      - 1.19%
      - 1.40%
 
-On the signed-off top, with each tile at the 19.56 mW of its own run, the worst drop at the workload's power is
-0.68% on VDD and 0.76% on VSS against the top's 2.0% (top-signoff-6).
+On the top of rebuild-5, with each tile at the 22.63 mW of its own run, the worst drop at the workload's power is
+0.77% on VDD and 0.83% on VSS against the top's 2.0% (top-signoff-9).
 
 Bump pads and IR sources
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1387,12 +1389,12 @@ Static drop per tile instance
 
 ``scripts/own_ir.py`` (``make own-ir``) adds the worst drop at each tile instance's pins in the top's sign-off run
 to the worst drop in the tile's own sign-off run, scales the sum by 1.25 and holds it to 3% of 0.7 V for each rail.
-All instances carry the figure of the tile's one run. On run rebuild-3 (the top's sign-off run top-signoff-8
-and the tile's run tile-final-10, both SIGNOFF PASS) the check passed with a worst sum of 1.28%, at ``u_tile1`` on
-VSS, with every figure equal to rebuild-2's (top-signoff-7, tile-final-9); each part below is the check's
-millivolts times 1.25, rounded.
+All instances carry the figure of the tile's one run. Both runs take the power of the sustained workload's measured
+window. On run rebuild-5 (the top's sign-off run top-signoff-9 and the tile's run tile-final-13) the check passed
+with a worst sum of 1.45%, at ``u_tile1`` on VSS (own-checks-8); each part below is the check's millivolts times
+1.25, rounded.
 
-.. list-table:: Static drop per tile instance at 1.25 times the workload's power, % of 0.7 V (runs rebuild-2 and rebuild-3)
+.. list-table:: Static drop per tile instance at 1.25 times the workload's power, % of 0.7 V (run rebuild-5)
    :header-rows: 1
 
    * - Instance
@@ -1403,61 +1405,61 @@ millivolts times 1.25, rounded.
      - VSS, tile
      - VSS, sum
    * - ``u_tile0``
-     - 0.64
-     - 0.41
-     - 1.05
-     - 0.64
-     - 0.39
-     - 1.03
-   * - ``u_tile1``
-     - 0.62
-     - 0.41
-     - 1.03
-     - 0.89
-     - 0.39
-     - 1.28
-   * - ``u_tile2``
-     - 0.72
-     - 0.41
-     - 1.13
-     - 0.80
-     - 0.39
-     - 1.19
-   * - ``u_tile3``
-     - 0.77
-     - 0.41
-     - 1.17
-     - 0.46
-     - 0.39
-     - 0.85
-   * - ``u_tile4``
      - 0.74
-     - 0.41
+     - 0.44
+     - 1.17
+     - 0.74
+     - 0.42
+     - 1.16
+   * - ``u_tile1``
+     - 0.71
+     - 0.44
      - 1.15
-     - 0.53
-     - 0.39
-     - 0.92
-   * - ``u_tile5``
-     - 0.68
-     - 0.41
-     - 1.09
+     - 1.03
+     - 0.42
+     - 1.45
+   * - ``u_tile2``
      - 0.83
-     - 0.39
-     - 1.22
-   * - ``u_tile6``
-     - 0.66
-     - 0.41
-     - 1.07
-     - 0.87
-     - 0.39
-     - 1.26
-   * - ``u_tile7``
-     - 0.67
-     - 0.41
-     - 1.08
-     - 0.57
-     - 0.39
+     - 0.44
+     - 1.27
+     - 0.93
+     - 0.42
+     - 1.35
+   * - ``u_tile3``
+     - 0.89
+     - 0.44
+     - 1.32
+     - 0.54
+     - 0.42
      - 0.96
+   * - ``u_tile4``
+     - 0.86
+     - 0.44
+     - 1.29
+     - 0.61
+     - 0.42
+     - 1.03
+   * - ``u_tile5``
+     - 0.79
+     - 0.44
+     - 1.23
+     - 0.96
+     - 0.42
+     - 1.38
+   * - ``u_tile6``
+     - 0.76
+     - 0.44
+     - 1.20
+     - 1.00
+     - 0.42
+     - 1.42
+   * - ``u_tile7``
+     - 0.78
+     - 0.44
+     - 1.21
+     - 0.66
+     - 0.42
+     - 1.08
 
 SRAM power
 ~~~~~~~~~~

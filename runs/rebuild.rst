@@ -595,3 +595,95 @@ What rebuild-4 shows and does not show:
 
 Stage times: ``runs/rebuild-4-stages.rst`` (generated); fingerprints of the stage products that exist:
 ``runs/rebuild-4-fingerprints.txt`` (generated).
+
+rebuild-5: the distributor's start alignment, the sustained workload, and ECO rounds in processes of their own
+---------------------------------------------------------------------------------------------------------------
+
+rebuild-5 built both levels from an empty build folder on a new machine of the same kind (15 cores, 48 GB), from the
+files of commits a84ab3a to caf1bb0: the distributor's start alignment after a paused round (a84ab3a, the one RTL
+change since the freeze), the pass file kept on SIGNOFF PASS alone (65a278b), the bench's ``start_pause`` run and
+its sustained workload with the power window (6623b87), and the top's ECO rounds (57012e1, caf1bb0). The stages ran
+as make targets in turn (``make tile-views``, ``make synth-top``, ``make top-final top-views``, then each level's
+sign-off with ``--record``, the own checks and the hand-off), not as one ``make signoff``. ``make ci`` ran on a clean
+clone of 6623b87 beside the top's route stage, and the tile's sign-off beside its repair steps, so the stage times
+are those of a loaded machine (``runs/rebuild-5-stages.rst``).
+
+The tile
+~~~~~~~~
+
+The tile's RTL and flow are unchanged, and its databases equalled rebuild-4's byte for byte (the GDS differs in the
+stream's date only, ``runs/rebuild-5-fingerprints.txt``). Its sign-off run with the new bench and power window
+passed (tile-final-13, 28 checks, 21.6 minutes at 4 threads): setup +6.2 ps, hold +10.2 ps as before, 22.63 mW on
+the window against 19.56 mW on the whole run, static drop 0.348% on VDD and 0.334% on VSS against the tile's 0.4%.
+
+The top
+~~~~~~~
+
+The new distributor adds a stale bit per tag, a fresh bit through the spine stages and one settle flop per tile:
+34,775 synthesized cells against 34,768. The placement's mirroring gained 0.93%, 1.03% and 1.17% of half-perimeter
+at placement, scan and tree. Global route read setup +15.6 ps and hold -9.3 ps at the slow corner, and +34.6 ps and
++5.0 ps after its repair round. The detailed route took nine steps to no marker (21,064, 3,392, 232, 59, then 2, 1,
+1 and 0; 115.7 minutes, beside the tile's sign-off and ``make ci``).
+
+Extracted, the routed top read setup +13.2 ps (slow), hold -13.9 ps (slow) and -3.9 ps (fast), with 24 slew
+violations. The ECO resized 3 cells, put 29 slew buffers and 35 hold buffers in, and routed its 128 changed nets
+among 40,005 held ones, leaving 6 markers (25.4 minutes of routing, 30.8 for the stage)::
+
+   eco_route: 128 nets routed in 1751.8 s (18.9 s holding, 1524.0 s routing), 6 markers, 0 unrouted, 0 open, 9 markers on them in the check
+
+The rounds stage now runs each round in an OpenROAD process of its own (57012e1), because every stop on DRT-1231 in
+rebuild-4 had come in the second or a later held route of one process. No round stopped on it here. The second
+round routed the 11 signal nets of the 6 markers again (6.4 minutes) and left one short on M2 between the held clock
+net ``clknet_2_0__leaf_clk_gated_201`` and ``u_loader/net8370``; the third round routed ``u_loader/net8370`` again
+and left the same short, and the stage failed. From the third round on, clock nets among a marker's sources are now
+routed again as well (caf1bb0); the stage was run again from the first round's database, the second round repeated
+its result, and the third round routed both nets with no marker::
+
+   eco_route: 2 nets routed in 155.9 s (15.2 s holding, 37.8 s routing), 0 markers, 0 unrouted, 0 open, 0 markers on them in the check
+
+The Vt stage swapped 49 cells to SLVT (setup +12.8 to +15.3 ps on its own extraction, hold +3.6 ps slow and +2.2 ps
+fast).
+
+Sign-off, own checks and hand-off before the slew stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off run (top-signoff-9, ``--record``, 39.1 minutes at 8 threads) passed 28 checks and failed one::
+
+   FAIL  electrical   11 of 13 items passed, 157 s
+           fail slew/func/SS: 1 pins over; worst wire8383/A 0.3492 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst wire8383/A 0.3492 ns (at most 0.32)
+   SIGNOFF FAIL cgra_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its other figures: setup +43.1 ps (SS), +150.3 ps (TT), +188.6 ps (FF); hold +2.2 ps (FF), +9.4 ps (TT), +3.6 ps
+(SS); 192.2 mW on the window; static drop 0.77% (VDD) and 0.83% (VSS) against 2.0%; 566,722 um of wire; DRC on 282
+of 1,410 windows and LVS passed; bench 16 of 16, lines 99.0%, branches 98.5%, mutants 28 of 30 and 20 of 20. Every
+own check passed on this top (own-checks-8): the four-state checks, 36 top chains and 4 tile chains shifted (10,518
+and 1,827 shifts), SLVT 1.10% of the top's cells, flat timing setup +6.2 ps and hold +2.9 ps at the slow corner and
++2.2 ps hold at the fast corner, and the drop per tile instance at 1.25 times the window's power at most 1.45%
+(``u_tile1``, VSS) against 3%. The tile-edge comparison read the tiles' views up to 46.3 ps optimistic on setup into
+the tiles (slow, ``u_tile7/cfg_wdata[206]``), beyond the 38 ps that the integration notes derived from rebuild-2.
+Both hand-off sets passed every check and printed their manifests (handoff-5).
+
+The failing pin is the one load of the north port ``scan_in[8]``. The ECO's repair had put ``wire8383`` on that
+net, and its incremental global route kept the net's guides off M7 over the tiles, so the net ran 218 um along the
+die's top edge on M6 and down the edge of ``u_tile1`` on M5 (130 um) to the spine, where the other ``scan_in`` nets
+run 160 to 165 um, mostly straight down M7. The flow's own extraction read the same 349.24 ps; neither the ECO nor
+the Vt stage times slew after routing. Three trials on a copy of the Vt database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - ``scan_in[8]``'s load at SS
+   * - before (top-signoff-9, and the flow's extraction)
+     - 349.2 ps
+   * - a BUFx4f at the row site nearest the pin (the spine, 131.7 um below it; the channels have no rows), both nets
+       routed again
+     - 372.5 ps
+   * - the net routed again at twice the width on M4 to M7
+     - 349.8 ps
+   * - the net routed again on guides straight down M7 and along M4 (130.8 um and 12 um)
+     - under the limit (the slew check found no pin over it)
+
+The last is the stage ``flow/top_slew.tcl`` between the Vt stage and the finish (commit 74bdf00), with its check
+``scripts/top_slew_check.tcl``, which failed on the database before the stage.

@@ -124,3 +124,14 @@ rebuild-4-route,route,-4.7,-4.7,-14.2,,0,,"rebuild-4: detailed route 24,381 mark
 rebuild-4-eco,eco,,,,,6,,"rebuild-4: ECO (2 slew buffers, 2 resizes, 40 hold buffers; 88 nets routed among held wires, 6 markers, 25.5 min); ECO rounds: second round 11 nets, one marker; third round stopped by DRT-1231 on a pin of a net that no round changed; make signoff ended after 3 h 14 min"
 tile-final-12,signoff,6.2,,10.2,,0,14053,"rebuild-4, second start on commit 3e76b9c: SIGNOFF PASS, 28 checks (--record, 26.7 min beside the top's ECO rounds), figures as tile-final-11"
 rebuild-4b-eco-rounds,eco,,,,,2806,,"rebuild-4, second start on 3e76b9c: third round stopped twice by DRT-1231 (u_dist/net4252, then an SE pin's net), each net added; the third run passed the opening step with 2,806 markers and was in its repair steps at the time of the record"
+rebuild-5-groute,groute,34.6,,5.0,,,,"rebuild-5 (a84ab3a to caf1bb0, empty build folder, new machine of the same kind): global route setup +15.6 ps and hold -9.3 ps (slow), +34.6 and +5.0 ps after its repair round; 34,775 synthesized top cells"
+rebuild-5-route,route,13.2,0.0,-13.9,,0,,"rebuild-5: detailed route 21,064 markers after the first pass, 0 after nine steps (115.7 min beside the tile's sign-off and make ci); extracted setup +13.2 ps (slow), hold -13.9 ps (slow) and -3.9 ps (fast), 24 slew violations"
+rebuild-5-eco,eco,,,,,6,,"rebuild-5: ECO (3 resizes, 29 slew buffers, 35 hold buffers; 128 nets routed among 40,005 held ones, 6 markers, 30.8 min)"
+rebuild-5-eco-rounds,eco,,,,,1,,"rebuild-5, ECO rounds of 57012e1, each round in its own process: second round 11 nets, one M2 short against a held clock net; third round the same short; stage failed, no DRT-1231"
+rebuild-5-eco-rounds-2,eco,15.3,,2.2,,0,,"rebuild-5, ECO rounds of caf1bb0 from the first round's database: second round as before, third round with the clock net routed again, no marker (9.1 min); Vt stage 49 SLVT swaps, setup +15.3 ps, hold +3.6 ps slow and +2.2 ps fast"
+tile-final-13,signoff,6.2,,10.2,,0,14053,"rebuild-5: SIGNOFF PASS, 28 checks (--record, 21.6 min at 4 threads); power 22.63 mW on the sustained run's window (19.56 on the whole run), IR 0.348% VDD, 0.334% VSS"
+top-signoff-9,signoff,43.1,,2.2,,0,140349,"rebuild-5 top before the slew stage: SIGNOFF FAIL, 28 passed, electrical failed on wire8383/A (scan_in[8]'s load) at 349.2 ps against 320 ps at SS; 192.2 mW, IR 0.83%, 566,722 um of wire, DRC and LVS passed (39.1 min at 8 threads, --record)"
+own-checks-8,own,6.2,,2.2,,,,"rebuild-5 before the slew stage: every own check passed; flat setup +6.2 ps slow, hold +2.2 ps fast; per-instance IR worst 1.45% (u_tile1, VSS); tile-edge setup up to 46.3 ps optimistic into the tiles"
+handoff-5,handoff,,,,,,,"rebuild-5 before the slew stage: both levels' sets passed every check (8 of 8 each) and printed their manifests"
+ci-6623b87,ci,,,,,,,"make ci on a clean clone of 6623b87 with an empty HOME, 3 threads beside the top's route stage: 15 of 15 passed in 1,437 s"
+rebuild-5-slew,slew,,,,,0,,"rebuild-5, stage of 74bdf00 on the Vt database: scan_in[8] routed straight down M7 (130.8 um) and along M4 (12 um); the slew check found no pin over the limit (349.24 ps before)"

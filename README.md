@@ -12,26 +12,19 @@ scripts, the tile once and placed eight times under the top.
 
 ![routed top](doc/figures/top_final.png)
 
-The finished top of run rebuild-3 (commit bef200b). The tile's and the placed top's pictures are in `doc/figures`.
+The finished top of run rebuild-5 (files of commit caf1bb0). The tile's and the placed top's pictures are in
+`doc/figures`.
 
-**Status.** Release 1.0 (tag `v1.0`), built and signed off by run rebuild-3: `make signoff` of commit bef200b on a
-clean clone in an empty build folder gave SIGNOFF PASS for the tile (tile-final-10, 28 checks) and for the top
-(top-signoff-8, 29 checks), with `--record`; the release bars passed on both levels (`signoff run --release`: tile
-29 checks, top 30 checks); every own check passed (own-checks-7); and both hand-off sets passed every check and printed
-their manifests (handoff-4). The run took 3 hours 57 minutes from the empty folder, under the six-hour target, but its
-`make signoff` was started twice: the first start passed `--release` with `--record`, which the tool refuses, and
-was stopped after 59 minutes and started again with `--record`, resuming from the last finished stage. The
-tagged commit differs from bef200b only in records, documents and the records' table script.
+**Status.** Run rebuild-5 built both levels of the files of commit caf1bb0 from an empty build folder. It holds the
+distributor's start alignment after a paused round (commit a84ab3a, the one RTL change since the freeze), the
+sustained workload with one sample in every cycle and the power window that power and IR take, the pass file of
+`make signoff` kept on SIGNOFF PASS alone, and the top's ECO rounds each in a process of its own. The tile is signed
+off (tile-final-13: SIGNOFF PASS, 28 checks, `--record`). The top is not: its sign-off run top-signoff-9 passed 28
+checks and failed one, electrical, on one pin over the slew limit (`wire8383/A`, 349.2 ps at SS against 320 ps, the
+first buffer of the port `scan_in[8]`), which stands in `signoff/pending`. Every own check passed (own-checks-8). The
+stages ran as make targets in turn, not as one `make signoff`. Release 1.0 (tag `v1.0`, run rebuild-3 of commit
+bef200b, both levels signed off) remains the last signed-off block, without the start alignment fix.
 
-Since the tag, the top's flow changed in two places, and this commit's flow has not been through a whole sign-off of
-the top. Commit 5d3d0a0 mirrors cells in a fixed order (`scripts/ordered_mirroring.tcl`) in place of OpenROAD's
-`optimize_mirroring`, whose ties follow memory addresses: three builds of the top then agreed byte for byte through
-global route and two of them in the first detailed pass (runs detD1, detD2, rebuild-4). Run rebuild-4, `make
-signoff` of 5d3d0a0 from an empty build folder, passed the tile's sign-off (tile-final-11, byte for byte as
-rebuild-3) but stopped after 3 hours 14 minutes in the top's ECO rounds, where the router stopped with DRT-1231 (a
-pin without access point). Commit 3e76b9c runs such a round again with that pin's net routed as well; `make
-signoff` was started again on it in the same folder, and that run was still in the ECO rounds when this commit was
-written, so rebuild-4 has no top sign-off (`runs/rebuild.rst`).
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the review table is
 `doc/design_review.rst`, and what chip integration needs is in `doc/integration.rst`. Run records are in `runs/`, with
@@ -39,34 +32,57 @@ the table of runs in `runs/runs.csv`, and `runs/signoff.csv` holds the figures o
 
 ## Targets and results
 
-The RTL is that of commit d679b88, frozen (see the specification's Verification section). All figures come from run
-rebuild-3 (`runs/rebuild.rst`), `make signoff` of commit bef200b: the tile's from its whole sign-off run
-tile-final-10, the top's from its whole sign-off run top-signoff-8, and the own checks of that run (own-checks-7). The targets are the specification's, at SS, 0.63 V, 100 C with 5%
-OCV (hold at FF too).
+All figures come from run rebuild-5 (`runs/rebuild.rst`), built from the files of commit caf1bb0: the tile's from its
+whole sign-off run tile-final-13, the top's from its whole sign-off run top-signoff-9 (SIGNOFF FAIL on one slew pin),
+and the own checks of that run (own-checks-8). The targets are the specification's, at SS, 0.63 V, 100 C with 5% OCV
+(hold at FF too).
+
 
 | Target | Specification | Tile | Top | Runs |
 |---|---|---|---|---|
-| core clock | 983.04 MHz (1017.25 ps), 30 ps setup uncertainty | +6.2 ps at the slow corner, extracted | +19.9 ps at SS, +150.3 ps at TT, +191.1 ps at FF, extracted | tile-final-10, top-signoff-8 |
-| hold | met at FF with 8 ps uncertainty | +10.2 ps, extracted | +3.5 ps at FF, +9.2 ps at TT, +5.9 ps at SS, extracted, both modes | tile-final-10, top-signoff-8 |
-| AHB-Lite clock | 400 MHz, asynchronous, 75 ps uncertainty | n/a | met, extracted (setup and hold; 122 crossings listed and passed) | top-signoff-8 |
-| scan shift | 100 MHz | timed in sign-off (shift mode), every chain shifted in simulation | 36 chains shifted in simulation in the final netlists (10,497 shifts); shift mode timed and met (+596.7 ps setup at SS) | tile-final-10, own-checks-7, top-signoff-8 |
-| throughput | 1000 samples per kcycle | 1000, every overflow and drop flag clear | (same bench) | bench `+test=workload` |
-| DFE, egress, AHB-Lite budgets | 660 ps, 460 ps, 1.1 ns from the mean clock arrival | n/a | met, extracted; DFE registers -0.1 to +4.1 ps and egress registers -14.9 to -10.7 ps about the mean arrival of 515.6 ps (slow; clocks check passed) | top-signoff-8 |
-| clock slew | 60 ps at TT | met | met at every register clock pin (clocks check passed, 34.5 ps); 45.7 ps at the slow corner in the flow's extracted timing | tile-final-10, top-signoff-8 |
-| Vt mix | SLVT at most 28% of cells | 0.24% | 0.44% of the top's own cells, 0.27% of the array | own-checks-7 |
-| tile outline | 1:1.2 at 48% | 108.432 x 129.600 um (1:1.195), 47.8% routed | n/a | tile-final-10 |
-| pins and layers | tile ports on the spine edge, signals through M6; top signals through M7, M8 and M9 power only | 403 pins on M5 at the spine edge, signals on M2 to M6 | DFE west, egress east, AHB-Lite and scan north, every port buffered; routed on M2 to M7, no router marker, wire 535,886 um | tile-final-10, top-signoff-8 |
-| top floorplan | two rows of four around a spine, channels at most 12 um | n/a | die 468.720 x 299.430 um, channels 11.664 um, spine 40.230 um | top-signoff-8 |
+| core clock | 983.04 MHz (1017.25 ps), 30 ps setup uncertainty | +6.2 ps at the slow corner, extracted | +43.1 ps at SS, +150.3 ps at TT, +188.6 ps at FF, extracted; flat with every tile's netlist +6.2 ps at SS | tile-final-13, top-signoff-9, own-checks-8 |
+| hold | met at FF with 8 ps uncertainty | +10.2 ps, extracted | +2.2 ps at FF, +9.4 ps at TT, +3.6 ps at SS, extracted, both modes | tile-final-13, top-signoff-9 |
+| AHB-Lite clock | 400 MHz, asynchronous, 75 ps uncertainty | n/a | met, extracted (setup and hold; 122 crossings listed and passed) | top-signoff-9 |
+| scan shift | 100 MHz | timed in sign-off (shift mode), every chain shifted in simulation | 36 chains shifted in simulation in the final netlists (10,518 shifts); shift mode timed and met (+554.8 ps setup at SS) | tile-final-13, own-checks-8, top-signoff-9 |
+| throughput | 1000 samples per kcycle of the sustained run | 1000, every overflow and drop flag clear | (same bench): 20,160 samples in the 20,160 cycles of the measured window | bench `+test=workload` |
+| DFE, egress, AHB-Lite budgets | 660 ps, 460 ps, 1.1 ns from the mean clock arrival | n/a | met, extracted; port registers within 28.8 ps of the mean `clk` arrival of 518.3 ps (slow; clocks check passed) | top-signoff-9 |
+| clock slew | 60 ps at TT | met | met at every register clock pin (clocks check passed, 41.2 ps) | tile-final-13, top-signoff-9 |
+| slew, capacitance | the kit's limits (320 ps at SS) | met | **missed**: one pin, `wire8383/A` on the port net of `scan_in[8]`, 349.2 ps at SS (both modes), met at TT and FF; capacitance met | top-signoff-9 |
+| Vt mix | SLVT at most 28% of cells | 0.24% | 1.10% of the top's own cells, 0.37% of the array | own-checks-8 |
+| tile outline | 1:1.2 at 48% | 108.432 x 129.600 um (1:1.195), 47.8% routed | n/a | tile-final-13 |
+| pins and layers | tile ports on the spine edge, signals through M6; top signals through M7, M8 and M9 power only | 403 pins on M5 at the spine edge, signals on M2 to M6 | DFE west, egress east, AHB-Lite and scan north, every port buffered; routed on M2 to M7, no router marker, wire 566,722 um | tile-final-13, top-signoff-9 |
+| top floorplan | two rows of four around a spine, channels at most 12 um | n/a | die 468.720 x 299.430 um, channels 11.664 um, spine 40.230 um | top-signoff-9 |
 | supply | bumps on a 50 um pitch, VDD and VSS alternating | grid of M1 and M2 rails, M5 and M6 straps | 60 bump pads in a checkerboard, each three 3 um M9 bars across a 16 um square, joined by the net's straps | top-grid-5 |
-| static IR | 3% per rail in every tile instance at 1.25 times peak; 0.4% in the tile at the workload | 0.326% (VDD), 0.311% (VSS) at 19.6 mW | worst 1.28% (u_tile1, VSS) at 1.25 times the workload, the top's drop at the instance pins plus the tile's own (table in the specification's Power grid section); 0.91% at the top alone in sign-off | own-checks-7, top-signoff-8 |
-| DRC and LVS | no class of error beyond a stock block's | clean | DRC passed (282 of 1,410 windows, no rule beyond a stock block's); LVS passed (metal traced to every pin) | tile-final-10, top-signoff-8 |
-| size | about 23,000 cells per tile, 16,500 at the top | 25,586 synthesized, 27,340 placed | 34,768 synthesized (size check passed), 38,827 in the finished top | first synthesis, tile-final-10, top-signoff-8 |
-| function | bench, coverage and mutants | 12 of 12 runs pass; coverage and mutants pass | 12 of 12 runs pass; lines 98.8%, branches 98.3%; mutants 93.3% (28 of 30) and 100% in control; gate-level simulation passed; rtl check passed | tile-final-10, top-signoff-8 |
+| static IR | 3% per rail in every tile instance at 1.25 times peak; 0.4% in the tile at the workload | 0.348% (VDD), 0.334% (VSS) at 22.63 mW | worst 1.45% (u_tile1, VSS) at 1.25 times the sustained workload, the top's drop at the instance pins plus the tile's own (table in the specification's Power grid section); 0.83% at the top alone in sign-off, at 192.2 mW | own-checks-8, tile-final-13, top-signoff-9 |
+| DRC and LVS | no class of error beyond a stock block's | clean | DRC passed (282 of 1,410 windows, no rule beyond a stock block's); LVS passed (metal traced to every pin) | tile-final-13, top-signoff-9 |
+| size | about 23,000 cells per tile, 16,500 at the top | 25,586 synthesized, 27,340 placed | 34,775 synthesized (size check passed), 39,850 in the finished top | tile-final-13, top-signoff-9 |
+| function | bench, coverage and mutants | 12 of 12 runs pass; coverage and mutants pass | 12 of 12 runs pass (16 items); lines 99.0%, branches 98.5%; mutants 93.3% (28 of 30) and 100% in control; gate-level simulation passed; rtl check passed | tile-final-13, top-signoff-9 |
 
 ## Status
 
 Closed at this commit:
 
+- the start alignment of tiles after a round that pauses across their start boundary (commit a84ab3a): a tile
+  started at a boundary begins with the first round opened at or after it, for a mark of any age and across later
+  boundaries, and running tiles keep their slot bits. The bench's `+test=start_pause` (14 variants: pauses after
+  tags 0 to 6, marks up to 200 cycles old, a round held across a second boundary, tiles running across the pause)
+  fails on the previous RTL (54 checks) and passes. The specification's Distributor section and the interface's DFE
+  input section give the rule
+- power and IR at the peak workload: `+test=workload` streams one sample in every cycle across the slot boundaries,
+  and power and IR take its measured window (21,700 to 42,222 ns, 20,160 cycles, `[power]` in both sign-off
+  configurations, held to the run's markers by `scripts/check_power_window.py` in CI); the throughput figure counts
+  per cycle of that window (1000). On rebuild-5 the tile takes 22.63 mW (19.56 over the whole run), the block 192.2 mW,
+  and the worst drop per tile instance at 1.25 times is 1.45% of the 3% limit (own-checks-8)
+- `make signoff` keeps a level's pass file only when the verdict line is SIGNOFF PASS (`scripts/signoff_level.sh`);
+  the CI step `signoff_pass_file` runs it against a stand-in for each verdict and fails on the previous rule
+- the documents: the AHB-Lite master must drive IDLE while `hresetn` is low; a `SLOT_LEN` below 63 reads back as
+  written and a length the slot has passed ends it at once; the egress arbiter writes a register of its own, and 11
+  words of one tile can wait with `egr_ready` low
+- the top's ECO rounds run each round in an OpenROAD process of its own (`scripts/top_eco_rounds.sh`), and from the
+  third round on route the clock nets of a marker as well; in rebuild-5 no round stopped on DRT-1231, and the third
+  round left no marker
+- `make ci` passed (15 of 15) on a clean clone of commit 6623b87 with an empty HOME, on 3 threads beside rebuild-5's
+  route stage (1,437 s); it was not run on the later commits, which change the ECO rounds and the records
 - release 1.0: one commit (bef200b) built from an empty build folder by `make signoff` and signed off at both
   levels (rebuild-3): tile-final-10 (SIGNOFF PASS, 28 checks, the lock check applicable and passing; setup +6.2 ps,
   hold +10.2 ps, every figure as rebuild-2's) and top-signoff-8 (SIGNOFF PASS, 29 checks; setup +19.9 ps at SS,
@@ -106,12 +122,9 @@ Closed at this commit:
   team (`doc/integration.rst`; its figures name their runs, most of them the earlier build's); the specification's
   Power grid section gives both levels' grids, bump pads and sources with the scripts that draw them
 - the reference model, the assembler and eight generated test cases
-- the RTL of both levels at full size, frozen at commit d679b88; the testbench (twelve runs, about 20 s on RTL);
-  coverage and mutants in CI
+- the RTL of both levels at full size, frozen at commit d679b88 and changed since only by commit a84ab3a; the
+  testbench (twelve runs, about 23 s on RTL); coverage and mutants in CI
 - constraints of both levels in both modes
-- `make ci` passed (13 of 13, the gate clock check included) on a clean clone of commit 5d3d0a0 with an empty HOME,
-  on 3 threads beside rebuild-4 (1,285 s); the CI run of `.ci/run` passed on commit 7634f94 (777 s). Neither was
-  run on 3e76b9c or on this commit
 - the tile's whole sign-off run passed again on commit 2c1b730 (tile-final-8: SIGNOFF PASS, 29 checks, setup
   +6.2 ps, hold +10.2 ps, 45 minutes on 4 threads beside the top's ECO), as on d74abeb (tile-final-7)
 - the tile on this commit's flow: its route stage repairs slew 10% inside the limit, its ECO (three buffers and one
@@ -141,31 +154,38 @@ Closed at this commit:
 
 Open:
 
-- one `make signoff` from an empty build folder to SIGNOFF PASS at both levels: rebuild-3 needed two starts (its
-  first start's flags were refused by the sign-off tool), and rebuild-4 stopped in the top's ECO rounds at the
-  router's DRT-1231 after 3 hours 14 minutes; its second start, on 3e76b9c, had not ended when this commit was
-  written. The top of this commit's flow (ordered mirroring, DRT-1231 retry) has no sign-off run; the signed-off
-  top is rebuild-3's, of commit bef200b
-- the router's DRT-1231 in the ECO's held route: it named pins 50 um and more from the one net being routed, on nets
-  that no round had changed; the cause inside the router was not traced, and each retry costs about 15 minutes
+- the top's sign-off: top-signoff-9 failed its electrical check on one pin, `wire8383/A` at 349.2 ps against the
+  320 ps slew limit at SS (both modes; 319.9 ps at TT, 304.7 ps at FF), listed in `signoff/pending`. It is the one
+  load of the port `scan_in[8]`, whose net the ECO routed 218 um along the die's top edge on M6 and down the edge of
+  `u_tile1` on M5, where the other `scan_in` nets run 160 to 165 um, mostly straight down M7; neither the ECO nor the
+  Vt stage timed slew after routing. A stage after the Vt swap (`flow/top_slew.tcl`, `make top-slew`) now routes
+  such a net again straight down M7, and its own slew check (`scripts/top_slew_check.tcl`) found no pin over the
+  limit on the result (it failed on the database before the stage). The top built with that stage has not been
+  through a sign-off run when this was written
+- one `make signoff` from an empty build folder to SIGNOFF PASS at both levels: rebuild-5 ran the stages as make
+  targets in turn, and its top is not signed off; the release bars (`--release`) were not run on rebuild-5. The
+  signed-off block is release 1.0 (rebuild-3, commit bef200b), without the start alignment fix
+- the router's DRT-1231 in the ECO's held route: every stop came in the second or a later held route of one OpenROAD
+  process, and each round now runs in a process of its own; the cause inside the router was not traced
 - the tile's placement and clock tree stages still call `optimize_mirroring`, with the same tie order; the tile has
-  repeated byte for byte in every build on this machine (rebuild-1 to rebuild-4), which shows no tie there but does
+  repeated byte for byte in every build on these machines (rebuild-1 to rebuild-5), which shows no tie there but does
   not rule one out
-- the tile views' setup checks at the tiles' inputs are scalars at zero input slew: on the finished top they read
-  setup up to 37.1 ps optimistic (slow) and 28.3 ps (fast) against flat timing, and hold up to 1.5 ps optimistic out
-  of the tiles (own-tile-edge, own-checks-7); the integration notes give the margins; the flat timing check
+- the tile views' setup checks at the tiles' inputs are scalars at zero input slew: on the top of rebuild-5 they read
+  setup up to 46.3 ps optimistic (slow) and 37.9 ps (fast) against flat timing, at `u_tile7/cfg_wdata[206]`, beyond
+  the 38 ps and 29 ps margins that the integration notes derived from rebuild-2, and hold up to 1.3 ps optimistic
+  out of the tiles (own-tile-edge, own-checks-8); flat timing of that top met setup (+6.2 ps slow); the flat timing check
   (`scripts/own_flat_timing.tcl`) reads the tiles' SPEF with `-path`, which leaves every net across a tile's edge
   without its wire
 - the router's `check_drc` lists markers that the router itself and sign-off's DRC pass (480 in the tile's route
   stage database, 8 more after the tile's ECO route); the ECO lists them and leaves them to sign-off's DRC
-- weaknesses: the top's size (34,768 cells against the plan's 16,500, most of it in the flop-array FIFOs); two mutant
+- weaknesses: the top's size (34,775 cells against the plan's 16,500, most of it in the flop-array FIFOs); two mutant
   survivors that sign-off's bench cannot show (`runs/top-mutants.rst`), the first of them caught only by the gate
   clock check that `make ci` runs beside sign-off; the scan shift simulation's flop
   models have no output delay; drc ran on 282 of the top's 1,410 windows (the sign-off's sampling); both SDC files
   source the sign-off installation's `sdc.tcl`, so the hand-off SDC cannot be read without it; the tile's hand-off
   netlist keeps its fill and tap cells, which have no timing view; the top's grid stage warns that it put no M6 to
   M7 via at 48 VSS crossings, all at x = 361.368 um where the column-3 tiles' straps begin (PDN-0110, on an
-  intersection 4 nm wide), not examined further, though sign-off's grid and IR checks passed (top-signoff-8);
+  intersection 4 nm wide), not examined further, though sign-off's grid and IR checks passed (top-signoff-9);
   the top's LEF has VDD and VSS pins only as small edge stubs, not at the M9 bump pads, so the chip team takes the
   bump sites from the bump list
 
@@ -178,7 +198,7 @@ contain. Nothing else is installed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model, assembler and case checks, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bench again with the gate clock check, the flow through the tile's placement and the top's synthesis, the floorplan check, and `signoff run --early` at both levels |
+| `make ci` | the test command: model, assembler and case checks, the pass-file rule of `make signoff` against a stand-in, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the power window against the sustained run's markers, the bench again with the gate clock check, the flow through the tile's placement and the top's synthesis, the floorplan check, and `signoff run --early` at both levels |
 | `make synth` | synthesis of both levels |
 | `make tile-place`, `make top-place` | the flow of each level through detailed placement |
 | `make top-groute`, `make top-route` | the top's global route with its repair and port buffers, and its detailed route in single steps (the router's two first passes, then repair passes at the markers) |
@@ -194,5 +214,5 @@ dates, and each stage appends its start and end to `build/stage_times.txt`. `NUM
 `TOP_THREADS` (12) are pinned. The tile repeats byte for byte, and from commit 5d3d0a0 the top
 does through global route and the router's first pass (rebuild-4; rebuild-3 had differed from rebuild-2 by one
 buffer's orientation from the clock tree on, through `optimize_mirroring`; `runs/rebuild.rst`). `scripts/fingerprint.sh BUILD` prints the MD5
-of every stage product; `runs/rebuild-2-fingerprints.txt`, `runs/rebuild-3-fingerprints.txt` and `runs/rebuild-4-fingerprints.txt` are its
+of every stage product; `runs/rebuild-2-fingerprints.txt` to `runs/rebuild-5-fingerprints.txt` are its
 output for those runs.
