@@ -12,8 +12,9 @@ document and the design in the Chocorua-CGRA specification.
 The hand-off set, the clock latencies and the hand-off section come from release 1.0, run rebuild-3 (``make
 signoff`` of commit bef200b: sign-off runs tile-final-10 and top-signoff-8, own checks own-checks-7, hand-off
 handoff-4). Run rebuild-5 built the block again with the distributor's start alignment after a paused round, which
-release 1.0 lacks; its top is not signed off (one pin over the slew limit, listed in ``signoff/pending``), and the
-Power and IR drop sections take their figures from it (top-signoff-9, tile-final-13, own-checks-8). Sections that name an earlier run (top-signoff-6, own-checks-5, tile-final-4)
+release 1.0 lacks; both levels are signed off (tile-final-13, top-signoff-10), and the Power and IR drop sections take their figures
+from it (top-signoff-10, tile-final-13, own-checks-9). The hand-off set of rebuild-5 passed its checks (handoff-6),
+but the clock latencies and the hand-off section below are not measured again here. Sections that name an earlier run (top-signoff-6, own-checks-5, tile-final-4)
 give that run's figures, which were not measured again where the section says so; the tile's figures are the same
 in every run since tile-final-6, as the tile repeated byte for byte.
 
@@ -213,7 +214,7 @@ sends one sample in every cycle, at the typical corner. VDD and VSS carry the sa
    * - power of the block
      - 192.2 mW
      - 240.3 mW
-     - top-signoff-9
+     - top-signoff-10
    * - of which the eight tiles, 22.63 mW each
      - 181.0 mW
      - 226.3 mW
@@ -253,7 +254,7 @@ workload's power, of which the tile takes 0.4% and the top 2.0% at the workload'
      - 0.77%
      - 0.83%
      - 2.0%
-     - top-signoff-9
+     - top-signoff-10
    * - inside a tile, at its 22.63 mW (the same in all instances)
      - 0.348% (2.44 mV)
      - 0.334% (2.34 mV)
@@ -263,7 +264,7 @@ workload's power, of which the tile takes 0.4% and the top 2.0% at the workload'
      - 1.32% (``u_tile3``)
      - 1.45% (``u_tile1``)
      - 3.0%
-     - own-checks-8
+     - own-checks-9
 
 The specification's Power grid and IR drop section gives the table per instance. Dynamic drop and current density
 were not measured.
@@ -637,7 +638,7 @@ both directions) it gave:
 
 On the top of rebuild-3 (own-checks-7) the same check gave into the tiles setup up to +37.1 ps (slow) and +28.3 ps
 (fast) optimistic, out of them setup up to +7.8 and +4.1 ps and hold up to +1.2 and +1.5 ps, all inside the margins
-below. On the top of rebuild-5 (own-checks-8) it gave into the tiles setup up to +46.3 ps (slow, mean +19.3 ps) and
+below. On the top of rebuild-5 (own-checks-9) it gave into the tiles setup up to +46.3 ps (slow, mean +19.3 ps) and
 +37.9 ps (fast) optimistic, at ``u_tile7/cfg_wdata[206]``, which is beyond the margins below, out of them setup up to
 +8.4 and +4.5 ps and hold up to +1.3 and +1.3 ps. Flat timing of that top (own-flat-timing, every tile's netlist and
 parasitics) met setup with +6.2 ps at the slow corner.

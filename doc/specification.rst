@@ -1365,7 +1365,7 @@ figures.
      - 1.40%
 
 On the top of rebuild-5, with each tile at the 22.63 mW of its own run, the worst drop at the workload's power is
-0.77% on VDD and 0.83% on VSS against the top's 2.0% (top-signoff-9).
+0.77% on VDD and 0.83% on VSS against the top's 2.0% (top-signoff-10).
 
 Bump pads and IR sources
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1390,8 +1390,8 @@ Static drop per tile instance
 ``scripts/own_ir.py`` (``make own-ir``) adds the worst drop at each tile instance's pins in the top's sign-off run
 to the worst drop in the tile's own sign-off run, scales the sum by 1.25 and holds it to 3% of 0.7 V for each rail.
 All instances carry the figure of the tile's one run. Both runs take the power of the sustained workload's measured
-window. On run rebuild-5 (the top's sign-off run top-signoff-9 and the tile's run tile-final-13) the check passed
-with a worst sum of 1.45%, at ``u_tile1`` on VSS (own-checks-8); each part below is the check's millivolts times
+window. On run rebuild-5 (the top's sign-off run top-signoff-10 and the tile's run tile-final-13) the check passed
+with a worst sum of 1.45%, at ``u_tile1`` on VSS (own-checks-9); each part below is the check's millivolts times
 1.25, rounded.
 
 .. list-table:: Static drop per tile instance at 1.25 times the workload's power, % of 0.7 V (run rebuild-5)

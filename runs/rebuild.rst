@@ -687,3 +687,22 @@ the Vt stage times slew after routing. Three trials on a copy of the Vt database
 
 The last is the stage ``flow/top_slew.tcl`` between the Vt stage and the finish (commit 74bdf00), with its check
 ``scripts/top_slew_check.tcl``, which failed on the database before the stage.
+
+Sign-off after the slew stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-final top-views`` on commit 74bdf00 ran the slew stage (the check: ``slew check: 0 pins over the limit in
+8_slew.odb``), the finish, the picture, the views and the models again; the final netlist is unchanged (same MD5).
+The top's sign-off run then passed (top-signoff-10, ``--record``, 43.4 minutes at 8 threads beside the own checks
+and the hand-off)::
+
+   PASS  electrical   13 of 13 items passed, 108 s
+   SIGNOFF PASS cgra_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The worst slew is now 307.3 ps at SS (``u_column3/_698_/Y``). Setup, hold, power and drop read as in top-signoff-9
+(+43.1 ps at SS, +2.2 ps at FF, 192.2 mW, 0.83%), with 566,647 um of wire. Every own check passed again
+(own-checks-9, the same figures as own-checks-8), and both hand-off sets passed every check and printed their
+manifests (handoff-6). ``signoff/pending`` is empty.
+
+Not run on rebuild-5: one ``make signoff`` from the empty folder (the stages were started as make targets in turn),
+the release bars (``signoff run --release``), and ``make ci`` on the commits after 6623b87.

@@ -135,3 +135,6 @@ own-checks-8,own,6.2,,2.2,,,,"rebuild-5 before the slew stage: every own check p
 handoff-5,handoff,,,,,,,"rebuild-5 before the slew stage: both levels' sets passed every check (8 of 8 each) and printed their manifests"
 ci-6623b87,ci,,,,,,,"make ci on a clean clone of 6623b87 with an empty HOME, 3 threads beside the top's route stage: 15 of 15 passed in 1,437 s"
 rebuild-5-slew,slew,,,,,0,,"rebuild-5, stage of 74bdf00 on the Vt database: scan_in[8] routed straight down M7 (130.8 um) and along M4 (12 um); the slew check found no pin over the limit (349.24 ps before)"
+top-signoff-10,signoff,43.1,,2.2,,0,140349,"rebuild-5 top with the slew stage (files of 74bdf00): SIGNOFF PASS, 29 checks (--record, 43.4 min at 8 threads beside the own checks and the hand-off); worst slew 307.3 ps at SS; 192.2 mW, IR 0.83%, 566,647 um of wire"
+own-checks-9,own,6.2,,2.2,,,,"rebuild-5 after top-signoff-10: every own check passed, figures as own-checks-8 (per-instance IR worst 1.45%, tile-edge setup up to 46.3 ps optimistic into the tiles)"
+handoff-6,handoff,,,,,,,"rebuild-5 with the slew stage: both levels' sets passed every check (8 of 8 each) and printed their manifests"

@@ -29,4 +29,4 @@ cgra_top,power_mw,192.21
 cgra_top,setup_slack_ns,0.043052
 cgra_top,synth_cells,34775
 cgra_top,timed_endpoints,48130
-cgra_top,wire_length_um,566722
+cgra_top,wire_length_um,566647

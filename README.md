@@ -12,19 +12,21 @@ scripts, the tile once and placed eight times under the top.
 
 ![routed top](doc/figures/top_final.png)
 
-The finished top of run rebuild-5 (files of commit caf1bb0). The tile's and the placed top's pictures are in
+The finished top of run rebuild-5 (files of commit 74bdf00). The tile's and the placed top's pictures are in
 `doc/figures`.
 
-**Status.** Run rebuild-5 built both levels of the files of commit caf1bb0 from an empty build folder. It holds the
-distributor's start alignment after a paused round (commit a84ab3a, the one RTL change since the freeze), the
-sustained workload with one sample in every cycle and the power window that power and IR take, the pass file of
-`make signoff` kept on SIGNOFF PASS alone, and the top's ECO rounds each in a process of its own. The tile is signed
-off (tile-final-13: SIGNOFF PASS, 28 checks, `--record`). The top is not: its sign-off run top-signoff-9 passed 28
-checks and failed one, electrical, on one pin over the slew limit (`wire8383/A`, 349.2 ps at SS against 320 ps, the
-first buffer of the port `scan_in[8]`), which stands in `signoff/pending`. Every own check passed (own-checks-8). The
-stages ran as make targets in turn, not as one `make signoff`. Release 1.0 (tag `v1.0`, run rebuild-3 of commit
-bef200b, both levels signed off) remains the last signed-off block, without the start alignment fix.
-
+**Status.** Run rebuild-5 built both levels from an empty build folder and signed them off: the tile
+(tile-final-13, SIGNOFF PASS, 28 checks, on the files of commit 6623b87, whose tile stages and sign-off
+configuration are those of 74bdf00) and the top (top-signoff-10, SIGNOFF PASS, 29 checks, files of commit 74bdf00),
+both with `--record` (`runs/signoff.csv`); every own check passed (own-checks-9) and both hand-off sets passed their
+checks and printed their manifests (handoff-6). It holds the distributor's start alignment after a paused round
+(commit a84ab3a, the one RTL change since the freeze), the sustained workload with one sample in every cycle and the
+power window that power and IR take, the pass file of `make signoff` kept on SIGNOFF PASS alone, the top's ECO
+rounds each in a process of its own, and a slew stage after the Vt swap. The top's first sign-off run
+(top-signoff-9) failed on one slew pin; the slew stage (commit 74bdf00) was written for it, and that stage and the
+ones after it ran again. The stages ran as make targets in turn, not as one `make signoff`, and the release bars
+were not run. Release 1.0 (tag `v1.0`, run rebuild-3 of commit bef200b) is the earlier signed-off block, without
+the start alignment fix.
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the review table is
 `doc/design_review.rst`, and what chip integration needs is in `doc/integration.rst`. Run records are in `runs/`, with
@@ -32,36 +34,43 @@ the table of runs in `runs/runs.csv`, and `runs/signoff.csv` holds the figures o
 
 ## Targets and results
 
-All figures come from run rebuild-5 (`runs/rebuild.rst`), built from the files of commit caf1bb0: the tile's from its
-whole sign-off run tile-final-13, the top's from its whole sign-off run top-signoff-9 (SIGNOFF FAIL on one slew pin),
-and the own checks of that run (own-checks-8). The targets are the specification's, at SS, 0.63 V, 100 C with 5% OCV
-(hold at FF too).
-
+All figures come from run rebuild-5 (`runs/rebuild.rst`): the tile's from its whole sign-off run tile-final-13, the
+top's from its whole sign-off run top-signoff-10 (files of commit 74bdf00), and the own checks of that run
+(own-checks-9). The targets are the specification's, at SS, 0.63 V, 100 C with 5% OCV (hold at FF too).
 
 | Target | Specification | Tile | Top | Runs |
 |---|---|---|---|---|
-| core clock | 983.04 MHz (1017.25 ps), 30 ps setup uncertainty | +6.2 ps at the slow corner, extracted | +43.1 ps at SS, +150.3 ps at TT, +188.6 ps at FF, extracted; flat with every tile's netlist +6.2 ps at SS | tile-final-13, top-signoff-9, own-checks-8 |
-| hold | met at FF with 8 ps uncertainty | +10.2 ps, extracted | +2.2 ps at FF, +9.4 ps at TT, +3.6 ps at SS, extracted, both modes | tile-final-13, top-signoff-9 |
-| AHB-Lite clock | 400 MHz, asynchronous, 75 ps uncertainty | n/a | met, extracted (setup and hold; 122 crossings listed and passed) | top-signoff-9 |
-| scan shift | 100 MHz | timed in sign-off (shift mode), every chain shifted in simulation | 36 chains shifted in simulation in the final netlists (10,518 shifts); shift mode timed and met (+554.8 ps setup at SS) | tile-final-13, own-checks-8, top-signoff-9 |
+| core clock | 983.04 MHz (1017.25 ps), 30 ps setup uncertainty | +6.2 ps at the slow corner, extracted | +43.1 ps at SS, +150.3 ps at TT, +188.6 ps at FF, extracted; flat with every tile's netlist +6.2 ps at SS | tile-final-13, top-signoff-10, own-checks-9 |
+| hold | met at FF with 8 ps uncertainty | +10.2 ps, extracted | +2.2 ps at FF, +9.4 ps at TT, +3.6 ps at SS, extracted, both modes | tile-final-13, top-signoff-10 |
+| AHB-Lite clock | 400 MHz, asynchronous, 75 ps uncertainty | n/a | met, extracted (setup and hold; 122 crossings listed and passed) | top-signoff-10 |
+| scan shift | 100 MHz | timed in sign-off (shift mode), every chain shifted in simulation | 36 chains shifted in simulation in the final netlists (10,518 shifts); shift mode timed and met (+554.8 ps setup at SS) | tile-final-13, own-checks-8, top-signoff-10 |
 | throughput | 1000 samples per kcycle of the sustained run | 1000, every overflow and drop flag clear | (same bench): 20,160 samples in the 20,160 cycles of the measured window | bench `+test=workload` |
-| DFE, egress, AHB-Lite budgets | 660 ps, 460 ps, 1.1 ns from the mean clock arrival | n/a | met, extracted; port registers within 28.8 ps of the mean `clk` arrival of 518.3 ps (slow; clocks check passed) | top-signoff-9 |
-| clock slew | 60 ps at TT | met | met at every register clock pin (clocks check passed, 41.2 ps) | tile-final-13, top-signoff-9 |
-| slew, capacitance | the kit's limits (320 ps at SS) | met | **missed**: one pin, `wire8383/A` on the port net of `scan_in[8]`, 349.2 ps at SS (both modes), met at TT and FF; capacitance met | top-signoff-9 |
-| Vt mix | SLVT at most 28% of cells | 0.24% | 1.10% of the top's own cells, 0.37% of the array | own-checks-8 |
+| DFE, egress, AHB-Lite budgets | 660 ps, 460 ps, 1.1 ns from the mean clock arrival | n/a | met, extracted; port registers within 28.8 ps of the mean `clk` arrival of 518.3 ps (slow; clocks check passed) | top-signoff-10 |
+| clock slew | 60 ps at TT | met | met at every register clock pin (clocks check passed, 41.2 ps) | tile-final-13, top-signoff-10 |
+| slew, capacitance | the kit's limits (320 ps at SS) | met | met (worst 307.3 ps at SS); top-signoff-9 had read 349.2 ps at `scan_in[8]`'s load before the slew stage | top-signoff-10 |
+| Vt mix | SLVT at most 28% of cells | 0.24% | 1.10% of the top's own cells, 0.37% of the array | own-checks-9 |
 | tile outline | 1:1.2 at 48% | 108.432 x 129.600 um (1:1.195), 47.8% routed | n/a | tile-final-13 |
-| pins and layers | tile ports on the spine edge, signals through M6; top signals through M7, M8 and M9 power only | 403 pins on M5 at the spine edge, signals on M2 to M6 | DFE west, egress east, AHB-Lite and scan north, every port buffered; routed on M2 to M7, no router marker, wire 566,722 um | tile-final-13, top-signoff-9 |
-| top floorplan | two rows of four around a spine, channels at most 12 um | n/a | die 468.720 x 299.430 um, channels 11.664 um, spine 40.230 um | top-signoff-9 |
+| pins and layers | tile ports on the spine edge, signals through M6; top signals through M7, M8 and M9 power only | 403 pins on M5 at the spine edge, signals on M2 to M6 | DFE west, egress east, AHB-Lite and scan north, every port buffered; routed on M2 to M7, no router marker, wire 566,647 um | tile-final-13, top-signoff-10 |
+| top floorplan | two rows of four around a spine, channels at most 12 um | n/a | die 468.720 x 299.430 um, channels 11.664 um, spine 40.230 um | top-signoff-10 |
 | supply | bumps on a 50 um pitch, VDD and VSS alternating | grid of M1 and M2 rails, M5 and M6 straps | 60 bump pads in a checkerboard, each three 3 um M9 bars across a 16 um square, joined by the net's straps | top-grid-5 |
-| static IR | 3% per rail in every tile instance at 1.25 times peak; 0.4% in the tile at the workload | 0.348% (VDD), 0.334% (VSS) at 22.63 mW | worst 1.45% (u_tile1, VSS) at 1.25 times the sustained workload, the top's drop at the instance pins plus the tile's own (table in the specification's Power grid section); 0.83% at the top alone in sign-off, at 192.2 mW | own-checks-8, tile-final-13, top-signoff-9 |
-| DRC and LVS | no class of error beyond a stock block's | clean | DRC passed (282 of 1,410 windows, no rule beyond a stock block's); LVS passed (metal traced to every pin) | tile-final-13, top-signoff-9 |
-| size | about 23,000 cells per tile, 16,500 at the top | 25,586 synthesized, 27,340 placed | 34,775 synthesized (size check passed), 39,850 in the finished top | tile-final-13, top-signoff-9 |
-| function | bench, coverage and mutants | 12 of 12 runs pass; coverage and mutants pass | 12 of 12 runs pass (16 items); lines 99.0%, branches 98.5%; mutants 93.3% (28 of 30) and 100% in control; gate-level simulation passed; rtl check passed | tile-final-13, top-signoff-9 |
+| static IR | 3% per rail in every tile instance at 1.25 times peak; 0.4% in the tile at the workload | 0.348% (VDD), 0.334% (VSS) at 22.63 mW | worst 1.45% (u_tile1, VSS) at 1.25 times the sustained workload, the top's drop at the instance pins plus the tile's own (table in the specification's Power grid section); 0.83% at the top alone in sign-off, at 192.2 mW | own-checks-9, tile-final-13, top-signoff-10 |
+| DRC and LVS | no class of error beyond a stock block's | clean | DRC passed (282 of 1,410 windows, no rule beyond a stock block's); LVS passed (metal traced to every pin) | tile-final-13, top-signoff-10 |
+| size | about 23,000 cells per tile, 16,500 at the top | 25,586 synthesized, 27,340 placed | 34,775 synthesized (size check passed), 39,850 in the finished top | tile-final-13, top-signoff-10 |
+| function | bench, coverage and mutants | 12 of 12 runs pass; coverage and mutants pass | 12 of 12 runs pass (16 items); lines 99.0%, branches 98.5%; mutants 93.3% (28 of 30) and 100% in control; gate-level simulation passed; rtl check passed | tile-final-13, top-signoff-10 |
 
 ## Status
 
 Closed at this commit:
 
+- rebuild-5 signed off at both levels (tile-final-13, top-signoff-10: setup +43.1 ps at SS, hold +2.2 ps at FF,
+  192.2 mW, 566,647 um of wire, drop 0.83% at the top, DRC and LVS passed), own-checks-9 and handoff-6 passed, and
+  `signoff/pending` is empty
+- a slew stage after the Vt swap (`flow/top_slew.tcl`, `make top-slew`): top-signoff-9 had failed on one pin,
+  `wire8383/A`, the one load of the north port `scan_in[8]`, at 349.2 ps against 320 ps at SS, because the ECO's
+  incremental global route kept the net off M7 over the tiles (218 um along the die's top edge on M6 and down the
+  edge of `u_tile1` on M5) and no stage timed slew after the ECO's route. The stage gives such a net guides straight
+  down M7 and routes it again among the held wires, and `scripts/top_slew_check.tcl` fails on any pin over the
+  limit after it (it failed on the database before the stage)
 - the start alignment of tiles after a round that pauses across their start boundary (commit a84ab3a): a tile
   started at a boundary begins with the first round opened at or after it, for a mark of any age and across later
   boundaries, and running tiles keep their slot bits. The bench's `+test=start_pause` (14 variants: pauses after
@@ -72,7 +81,7 @@ Closed at this commit:
   and power and IR take its measured window (21,700 to 42,222 ns, 20,160 cycles, `[power]` in both sign-off
   configurations, held to the run's markers by `scripts/check_power_window.py` in CI); the throughput figure counts
   per cycle of that window (1000). On rebuild-5 the tile takes 22.63 mW (19.56 over the whole run), the block 192.2 mW,
-  and the worst drop per tile instance at 1.25 times is 1.45% of the 3% limit (own-checks-8)
+  and the worst drop per tile instance at 1.25 times is 1.45% of the 3% limit (own-checks-9)
 - `make signoff` keeps a level's pass file only when the verdict line is SIGNOFF PASS (`scripts/signoff_level.sh`);
   the CI step `signoff_pass_file` runs it against a stand-in for each verdict and fails on the previous rule
 - the documents: the AHB-Lite master must drive IDLE while `hresetn` is low; a `SLOT_LEN` below 63 reads back as
@@ -154,17 +163,9 @@ Closed at this commit:
 
 Open:
 
-- the top's sign-off: top-signoff-9 failed its electrical check on one pin, `wire8383/A` at 349.2 ps against the
-  320 ps slew limit at SS (both modes; 319.9 ps at TT, 304.7 ps at FF), listed in `signoff/pending`. It is the one
-  load of the port `scan_in[8]`, whose net the ECO routed 218 um along the die's top edge on M6 and down the edge of
-  `u_tile1` on M5, where the other `scan_in` nets run 160 to 165 um, mostly straight down M7; neither the ECO nor the
-  Vt stage timed slew after routing. A stage after the Vt swap (`flow/top_slew.tcl`, `make top-slew`) now routes
-  such a net again straight down M7, and its own slew check (`scripts/top_slew_check.tcl`) found no pin over the
-  limit on the result (it failed on the database before the stage). The top built with that stage has not been
-  through a sign-off run when this was written
 - one `make signoff` from an empty build folder to SIGNOFF PASS at both levels: rebuild-5 ran the stages as make
-  targets in turn, and its top is not signed off; the release bars (`--release`) were not run on rebuild-5. The
-  signed-off block is release 1.0 (rebuild-3, commit bef200b), without the start alignment fix
+  targets in turn and needed the slew stage written between its two top sign-off runs; the release bars
+  (`--release`) were not run on rebuild-5
 - the router's DRT-1231 in the ECO's held route: every stop came in the second or a later held route of one OpenROAD
   process, and each round now runs in a process of its own; the cause inside the router was not traced
 - the tile's placement and clock tree stages still call `optimize_mirroring`, with the same tie order; the tile has
@@ -173,7 +174,7 @@ Open:
 - the tile views' setup checks at the tiles' inputs are scalars at zero input slew: on the top of rebuild-5 they read
   setup up to 46.3 ps optimistic (slow) and 37.9 ps (fast) against flat timing, at `u_tile7/cfg_wdata[206]`, beyond
   the 38 ps and 29 ps margins that the integration notes derived from rebuild-2, and hold up to 1.3 ps optimistic
-  out of the tiles (own-tile-edge, own-checks-8); flat timing of that top met setup (+6.2 ps slow); the flat timing check
+  out of the tiles (own-tile-edge, own-checks-8 and own-checks-9); flat timing of that top met setup (+6.2 ps slow); the flat timing check
   (`scripts/own_flat_timing.tcl`) reads the tiles' SPEF with `-path`, which leaves every net across a tile's edge
   without its wire
 - the router's `check_drc` lists markers that the router itself and sign-off's DRC pass (480 in the tile's route
@@ -185,7 +186,7 @@ Open:
   source the sign-off installation's `sdc.tcl`, so the hand-off SDC cannot be read without it; the tile's hand-off
   netlist keeps its fill and tap cells, which have no timing view; the top's grid stage warns that it put no M6 to
   M7 via at 48 VSS crossings, all at x = 361.368 um where the column-3 tiles' straps begin (PDN-0110, on an
-  intersection 4 nm wide), not examined further, though sign-off's grid and IR checks passed (top-signoff-9);
+  intersection 4 nm wide), not examined further, though sign-off's grid and IR checks passed (top-signoff-10);
   the top's LEF has VDD and VSS pins only as small edge stubs, not at the M9 bump pads, so the chip team takes the
   bump sites from the bump list
 
