@@ -705,4 +705,5 @@ The worst slew is now 307.3 ps at SS (``u_column3/_698_/Y``). Setup, hold, power
 manifests (handoff-6). ``signoff/pending`` is empty.
 
 Not run on rebuild-5: one ``make signoff`` from the empty folder (the stages were started as make targets in turn),
-the release bars (``signoff run --release``), and ``make ci`` on the commits after 6623b87.
+and the release bars (``signoff run --release``). ``make ci`` passed on clean clones of 6623b87 (1,437 s, 3 threads)
+and 9c91bff (1,283 s, 8 threads), both with an empty HOME.

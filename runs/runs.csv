@@ -138,3 +138,4 @@ rebuild-5-slew,slew,,,,,0,,"rebuild-5, stage of 74bdf00 on the Vt database: scan
 top-signoff-10,signoff,43.1,,2.2,,0,140349,"rebuild-5 top with the slew stage (files of 74bdf00): SIGNOFF PASS, 29 checks (--record, 43.4 min at 8 threads beside the own checks and the hand-off); worst slew 307.3 ps at SS; 192.2 mW, IR 0.83%, 566,647 um of wire"
 own-checks-9,own,6.2,,2.2,,,,"rebuild-5 after top-signoff-10: every own check passed, figures as own-checks-8 (per-instance IR worst 1.45%, tile-edge setup up to 46.3 ps optimistic into the tiles)"
 handoff-6,handoff,,,,,,,"rebuild-5 with the slew stage: both levels' sets passed every check (8 of 8 each) and printed their manifests"
+ci-9c91bff,ci,,,,,,,"make ci on a clean clone of 9c91bff with an empty HOME, 8 threads: 15 of 15 passed in 1,283 s"

@@ -91,7 +91,8 @@ Closed at this commit:
   third round on route the clock nets of a marker as well; in rebuild-5 no round stopped on DRT-1231, and the third
   round left no marker
 - `make ci` passed (15 of 15) on a clean clone of commit 6623b87 with an empty HOME, on 3 threads beside rebuild-5's
-  route stage (1,437 s); it was not run on the later commits, which change the ECO rounds and the records
+  route stage (1,437 s), and on a clean clone of commit 9c91bff with an empty HOME on 8 threads (1,283 s); this
+  commit changes the README and the run records only
 - release 1.0: one commit (bef200b) built from an empty build folder by `make signoff` and signed off at both
   levels (rebuild-3): tile-final-10 (SIGNOFF PASS, 28 checks, the lock check applicable and passing; setup +6.2 ps,
   hold +10.2 ps, every figure as rebuild-2's) and top-signoff-8 (SIGNOFF PASS, 29 checks; setup +19.9 ps at SS,
